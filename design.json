@@ -1,0 +1,28 @@
+{
+  "top": "vrf_top",
+  "files": [],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.904225, "target_ns": 0.904225},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "ring_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "vrf_top_tb",
+    "files": ["model/vrf_model_pkg.sv", "tb/vrf_top_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": []
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/vrf_model_pkg.sv",
+  "macros": ["vrf_partition", "fakeregfile_64x64", "fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["flow/sdc/vrf_top_func.sdc"]},
+  "goal": {"figure": "bench_permute_gbps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

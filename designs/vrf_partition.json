@@ -1,0 +1,29 @@
+{
+  "top": "vrf_partition",
+  "files": [],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.904225, "target_ns": 0.904225},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst", "active": "high", "sync": true},
+  "more_resets": [
+    {"port": "ring_rst", "active": "high", "sync": true},
+    {"port": "ring_core_rst", "active": "high", "sync": true}
+  ],
+  "bench": {
+    "top": "vrf_partition_tb",
+    "files": ["tb/vrf_partition_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": []
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/vrf_model_pkg.sv",
+  "macros": ["fakeregfile_64x64", "fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["flow/sdc/vrf_partition_func.sdc"]},
+  "goal": {"figure": "bench_permute_gbps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
