@@ -1,19 +1,52 @@
 {
   "top": "vrf_partition",
-  "files": [],
+  "files": [
+    "rtl/vrf_clock_gate.sv",
+    "rtl/vrf_sync.sv",
+    "rtl/vrf_bank_ram.sv",
+    "rtl/vrf_pattern_ram.sv",
+    "rtl/vrf_switch_stage.sv",
+    "rtl/vrf_local_network.sv",
+    "rtl/vrf_banks.sv",
+    "rtl/vrf_pattern_store.sv",
+    "rtl/vrf_ring_node.sv",
+    "rtl/vrf_partition.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.904225, "target_ns": 0.904225},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.904225,
+      "target_ns": 0.904225
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst", "active": "high", "sync": true},
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "ring_rst", "active": "high", "sync": true},
-    {"port": "ring_core_rst", "active": "high", "sync": true}
+    {
+      "port": "ring_rst",
+      "active": "high",
+      "sync": true
+    },
+    {
+      "port": "ring_core_rst",
+      "active": "high",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "vrf_partition_tb",
-    "files": ["tb/vrf_partition_tb.sv"],
+    "files": [
+      "tb/vrf_partition_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -21,9 +54,23 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/vrf_model_pkg.sv",
-  "macros": ["fakeregfile_64x64", "fakeram_256x128"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["flow/sdc/vrf_partition_func.sdc"]},
-  "goal": {"figure": "bench_permute_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "flow/sdc/vrf_partition_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_permute_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
