@@ -1,0 +1,243 @@
+Bus plan
+========
+
+Every bus between a partition and the spine is a register-to-register path
+of one ``clk`` cycle, with no station beyond the registers of the pipeline
+(Egilsay-VRF specification, section Pipeline stations). 2,048 bits of
+outbound and return data converge on the spine, and the outer partitions'
+buses cross an inner partition through its feedthrough band. This plan
+gives every bus group its layer, stations, repeater spacing and timing
+budget.
+
+All figures are the first plan. They must be met in flat extracted timing
+across both levels in all four placed contexts (the four partition
+instances: two outer and two inner, the east pair mirrored), and will be
+updated from the runs.
+
+Bus groups
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - signals
+     - route
+     - layer
+     - stations
+   * - forward data
+     - ``fwd_data``, ``thru_fwd_data_in``, ``thru_fwd_data_out``
+     - forward register to spine input register, through the inner
+       partition for the outer ones
+     - M4 and M6 edge pins, feedthrough band on M6 over macros and M4
+       elsewhere
+     - none
+   * - switch settings
+     - ``fwd_switch``, ``thru_fwd_switch_in``, ``thru_fwd_switch_out``
+     - with the forward data of its slice pair
+     - as forward data
+     - none
+   * - return data
+     - ``ret_data``, ``thru_ret_data_in``, ``thru_ret_data_out``
+     - spine output register to return register, through the inner
+       partition for the outer ones
+     - as forward data
+     - none
+   * - command
+     - ``cmd_`` and ``cmd_flush``
+     - issue register along the south strip to each partition's south edge
+     - M4 and M6 in the strip, M5 at the pins
+     - none
+   * - ring
+     - ring node links, ``ring_rx_``, ``ring_tx_``
+     - spine to partitions 0, 1, 2 and 3 in turn and back, in the south
+       strip
+     - M4 and M6 in the strip, M5 at the pins
+     - none beyond each node's own register
+   * - lane
+     - ``laneP_opa``, ``laneP_opb``, ``laneP_result``, ``laneP_byte_en``
+     - top port buffer in the north strip to the partition's north edge
+     - M5 at the pins
+     - none
+   * - resets
+     - ``rst``, ``ring_rst``, ``ring_core_rst``
+     - spine reset registers along the south strip
+     - as command
+     - none
+
+Repeater spacing is set from the first placed timing. The first estimate
+is one repeater every 60 to 80 um on M4 and M6. A feedthrough across a
+125 um partition then takes two repeaters, and the 5 um hops between
+partitions and to the spine take none. Feedthrough repeaters are cells of
+the partition that they cross.
+
+Setup budgets
+-------------
+
+Budgets are in picoseconds at the slow corner, for the worst of the four
+contexts. A cycle gives 904.22 - 30 ps uncertainty = 874.22 ps. Each
+segment that ends at a register includes its setup time, and each segment
+that starts at a register includes its clock-to-output delay.
+
+The forward data and switch settings are worst from an outer partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - budget (ps)
+   * - forward register to partition pin
+     - 180
+   * - channel hop, outer to inner partition
+     - 20
+   * - feedthrough, ``thru_fwd_*_in`` to ``thru_fwd_*_out``
+     - 200
+   * - channel hop, inner partition to spine
+     - 20
+   * - spine pin to spine input register
+     - 200
+   * - sum
+     - 620
+   * - margin against 874.22
+     - 254
+
+The return data is worst to an outer partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - budget (ps)
+   * - spine output register to spine pin
+     - 150
+   * - channel hop, spine to inner partition
+     - 20
+   * - feedthrough, ``thru_ret_data_in`` to ``thru_ret_data_out``
+     - 200
+   * - channel hop, inner to outer partition
+     - 20
+   * - partition pin to return register
+     - 484
+   * - sum
+     - 874
+
+The command and core reset are worst to an outer partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - budget (ps)
+   * - issue register to partition pin, through the south strip
+     - 450
+   * - partition pin to command register
+     - 424
+   * - sum
+     - 874
+
+The lane ports take the lane cluster's 360 ps output delay and 320 ps input
+delay, plus about 40 ps for the top's north strip and port buffer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - outputs (ps)
+     - inputs (ps)
+   * - outside the block
+     - 360
+     - 320
+   * - north strip and top port buffer
+     - 40
+     - 40
+   * - inside the partition
+     - 474
+     - 514
+   * - sum
+     - 874
+     - 874
+
+The ring links run on ``ring_clk`` (10 ns) and take 2000 ps on each side of
+every partition ring port.
+
+Partition port budgets
+----------------------
+
+The segment budgets give the partition's port constraints in ``func``.
+Every partition port has one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - constraint
+     - delay (ps)
+     - from the segments
+   * - ``cmd_*``, ``rst``
+     - input
+     - 450
+     - issue register to partition pin
+   * - ``fwd_data``, ``fwd_switch``
+     - output
+     - 724
+     - 904.22 less the 180 ps register-to-pin segment
+   * - ``thru_fwd_data_in``, ``thru_fwd_switch_in``
+     - input
+     - 200
+     - 180 + 20
+   * - ``thru_fwd_data_out``, ``thru_fwd_switch_out``
+     - output
+     - 474
+     - 20 + 200 + 254 margin
+   * - ``ret_data``
+     - input
+     - 390
+     - 150 + 20 + 200 + 20
+   * - ``thru_ret_data_in``
+     - input
+     - 170
+     - 150 + 20
+   * - ``thru_ret_data_out``
+     - output
+     - 504
+     - 20 + 484
+   * - ``lane_opa``, ``lane_opb``
+     - output
+     - 400
+     - 360 + 40
+   * - ``lane_result``, ``lane_byte_en``
+     - input
+     - 360
+     - 320 + 40
+   * - ``ring_rx_data``, ``ring_rx_strobe``, ``ring_rst``,
+       ``ring_core_rst``
+     - input, on ``ring_clk``
+     - 2000
+     - ring link
+   * - ``ring_tx_data``, ``ring_tx_strobe``
+     - output, on ``ring_clk``
+     - 2000
+     - ring link
+   * - ``scan_en``, ``scan_in``
+     - input, ``shift`` only
+     - 2000
+     - as the ring ports
+   * - ``scan_out``
+     - output, ``shift`` only
+     - 2000
+     - as the ring ports
+
+Note that the ``fwd_`` output delay is taken from the whole period. After
+the 30 ps uncertainty it leaves 150 ps for the register-to-pin path, so the
+partition closes that segment 30 ps inside its 180 ps budget.
+
+Hold budgets
+------------
+
+Hold is checked at the fast corner with 10 ps uncertainty. The shortest
+context is the 5 um hop between an inner partition and the spine, in both
+directions. As a first budget every segment has a minimum delay of 0 ps, so
+every partition port has a minimum input and output delay of 0 ps. Room for
+hold buffers is reserved in the spine's side columns, where the spine input
+and output registers sit. Flat extracted timing at the fast corner in all
+four contexts checks these budgets.
