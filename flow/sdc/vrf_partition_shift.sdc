@@ -1,0 +1,104 @@
+# times in ps, capacitance in fF
+
+# clocks
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# shift mode: scan_en is held high, which also opens every clock gate
+set_case_analysis 1 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the macros have only a typical view, so they carry twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x128}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x128}]
+
+# electrical limits
+# 200 ps keeps every slew inside the Liberty tables (last index 320 ps) and
+# under the macros' own 227 ps pin limit
+set_max_transition 200 [current_design]
+# a switch setting fans out to 16 two-input muxes; 32 allows it one level
+set_max_fanout 32 [current_design]
+
+# port environment
+# every partition port faces a port buffer of the top or a neighbour's
+# feedthrough buffer (BUFx4), and 4 fF covers that input and the channel hop
+if {![info exists ::timing_view_without_drivers]} {
+  # dropped while the timing views are written, because write_timing_model
+  # would add the driver's delay to every arc of the view
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]
+
+# hold budgets are 0 everywhere: the shortest context is the 5 um hop from an
+# inner partition to the spine, whose wire delay is only a few ps
+
+# command and core reset, from the spine's issue register through the south strip
+set command_ports [get_ports {cmd_* rst}]
+set_input_delay {*}$core_clock -max 450 $command_ports
+set_input_delay {*}$core_clock -min 0 $command_ports
+
+# own forward buses to the spine (partition keeps 180 ps register to pin)
+set forward_ports [get_ports {fwd_data[*] fwd_switch[*]}]
+set_output_delay {*}$core_clock -max 724 $forward_ports
+set_output_delay {*}$core_clock -min 0 $forward_ports
+
+# return bus from the spine (partition keeps 484 ps pin to register)
+set_input_delay {*}$core_clock -max 390 [get_ports {ret_data[*]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {ret_data[*]}]
+
+# outer neighbour's buses through this partition, 200 ps from pin to pin
+set thru_inputs [get_ports {thru_fwd_data_in[*] thru_fwd_switch_in[*]}]
+set_input_delay {*}$core_clock -max 200 $thru_inputs
+set_input_delay {*}$core_clock -min 0 $thru_inputs
+set thru_outputs [get_ports {thru_fwd_data_out[*] thru_fwd_switch_out[*]}]
+set_output_delay {*}$core_clock -max 474 $thru_outputs
+set_output_delay {*}$core_clock -min 0 $thru_outputs
+set_input_delay {*}$core_clock -max 170 [get_ports {thru_ret_data_in[*]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {thru_ret_data_in[*]}]
+set_output_delay {*}$core_clock -max 504 [get_ports {thru_ret_data_out[*]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {thru_ret_data_out[*]}]
+
+# lane cluster, north edge
+set lane_outputs [get_ports {lane_opa[*] lane_opb[*]}]
+set_output_delay {*}$core_clock -max 400 $lane_outputs
+set_output_delay {*}$core_clock -min 0 $lane_outputs
+set lane_inputs [get_ports {lane_result[*] lane_byte_en[*]}]
+set_input_delay {*}$core_clock -max 360 $lane_inputs
+set_input_delay {*}$core_clock -min 0 $lane_inputs
+
+# register ring and the ring-domain resets
+set ring_inputs [get_ports {ring_rx_* ring_rst ring_core_rst}]
+set_input_delay {*}$ring_clock -max 2000 $ring_inputs
+set_input_delay {*}$ring_clock -min 0 $ring_inputs
+set_output_delay {*}$ring_clock -max 2000 [get_ports {ring_tx_*}]
+set_output_delay {*}$ring_clock -min 0 [get_ports {ring_tx_*}]
+
+# scan ports, chain 0 on clk and chain 1 on ring_clk, through the south strip
+set_input_delay {*}$core_clock -max 2000 [get_ports {scan_in[0]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$core_clock -max 2000 [get_ports {scan_out[0]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[0]}]
+set_input_delay {*}$ring_clock -max 2000 [get_ports {scan_in[1]}]
+set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[1]}]
+set_output_delay {*}$ring_clock -max 2000 [get_ports {scan_out[1]}]
+set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[1]}]
+
+# clock domain crossings
+# Both clocks run at 100 MHz while shifting and every chain stays within one
+# clock, so the functional crossings are bounded to one shift period and
+# have no hold check.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -1,0 +1,14 @@
+# write_timing_model would add the port drivers' delay to every arc
+set ::timing_view_without_drivers 1
+source [file dirname [info script]]/load.tcl
+
+set corner_tag $::env(VIEW_CORNER)
+estimate_parasitics -placement
+write_timing_model -library_name vrf_partition_$corner_tag -cell_name $design \
+  $::env(OUTPUT)/${design}_$corner_tag.lib
+
+# the abstract blocks every layer that the partition uses, so the top
+# crosses it only on M7
+if {$corner_tag eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $::env(OUTPUT)/$design.lef
+}
