@@ -50,7 +50,20 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=stations +seed=1",
+      "+test=regfile +seed=2",
+      "+test=permute +seed=3",
+      "+test=patterns +seed=4",
+      "+test=parity +seed=5",
+      "+test=ring +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=ring_reset +seed=8",
+      "+test=both_resets +seed=9",
+      "+test=random +seed=10",
+      "+test=random +seed=11",
+      "+test=stations +seed=12"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/vrf_model_pkg.sv",
