@@ -1,6 +1,7 @@
 # continuous integration: benches, mutants and the flow through placement
 SIGNOFF_OUT := $(BUILD)/signoff
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS_PARTITION ?= lock,design,bench,coverage,mutants
+CI_CHECKS_TOP ?= lock,design,bench
 CHECK_ENV = BUILD_DIR=$(BUILD)/$(1) PARTITION_VIEWS=$(PARTITION_VIEWS) SDC=flow/sdc/$(1)_func.sdc
 
 .PHONY: ci ci-bench-partition ci-bench-top ci-early-partition ci-early-top ci-floorplan
@@ -8,10 +9,10 @@ CHECK_ENV = BUILD_DIR=$(BUILD)/$(1) PARTITION_VIEWS=$(PARTITION_VIEWS) SDC=flow/
 ci: ci-bench-partition ci-bench-top ci-flow ci-floorplan ci-early-partition ci-early-top
 
 ci-bench-partition:
-	signoff run signoff/vrf_partition.toml --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci_partition
+	signoff run signoff/vrf_partition.toml --only $(CI_CHECKS_PARTITION) --out $(SIGNOFF_OUT)/ci_partition
 
 ci-bench-top:
-	signoff run signoff/vrf_top.toml --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci_top
+	signoff run signoff/vrf_top.toml --only $(CI_CHECKS_TOP) --out $(SIGNOFF_OUT)/ci_top
 
 # placement-stage constraints and taps at each level
 ci-early-partition: $(P)/6_scan_stitch.odb
