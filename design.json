@@ -51,7 +51,18 @@
       "tests/cases"
     ],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=lanes +seed=2",
+      "+test=ring +seed=3",
+      "+test=parity +seed=4",
+      "+test=named +seed=5",
+      "+test=resets +seed=6",
+      "+test=resets +seed=7",
+      "+test=lanes +seed=8",
+      "+test=ring +seed=9",
+      "+test=workload +seed=10"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/vrf_model_pkg.sv",
