@@ -1,7 +1,7 @@
 # continuous integration: benches, mutants and the flow through placement
 SIGNOFF_OUT := $(BUILD)/signoff
 CI_CHECKS_PARTITION ?= lock,design,bench,coverage,mutants
-CI_CHECKS_TOP ?= lock,design,bench
+CI_CHECKS_TOP ?= lock,design,bench,coverage,mutants
 CHECK_ENV = BUILD_DIR=$(BUILD)/$(1) PARTITION_VIEWS=$(PARTITION_VIEWS) SDC=flow/sdc/$(1)_func.sdc
 
 .PHONY: ci ci-bench-partition ci-bench-top ci-early-partition ci-early-top ci-floorplan

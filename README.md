@@ -57,7 +57,7 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs the sign-off tool's lock, design, bench, coverage and mutant checks
-on the partition, the lock, design and bench checks on the top, the flow
+and on the top, the flow
 through global placement and scan stitching of the partition with its
 constraint, macro and supply checks, the floorplan and scan check
 (`flow/check_floorplan.tcl`) on both levels, and `signoff run --early` on
