@@ -46,7 +46,8 @@ covers it.
        per partition per pair, and an even number of slices in each band
        around the keep-out.
      - top bench ``+test=named`` (generator patterns split by the pin map),
-       floorplan check of pin map and bands (planned)
+       floorplan check in CI (side pins clear of the keep-out band, outer
+       feedthrough pins at the height of the matching own pin)
    * - O4
      - low
      - The E3 pattern register holds a later permute's row by E7, so the
@@ -128,7 +129,9 @@ covers it.
        strips summed to 145 um in a 146 um die.
      - Origins are snapped to the track grid, the strips restated, and
        north and south partition pins are on M5 only.
-     - floorplan check of origins and pin layers by edge (planned)
+     - floorplan check in CI: partition height on the 0.192 um grid,
+       every pin of each placed copy on the top's tracks, pin layers by
+       edge
    * - R1
      - high
      - A ring reset alone can leave a stored pattern part old and part
@@ -139,8 +142,8 @@ covers it.
        ``cmd_flush`` with command timing. All partitions discard staged
        rows and handshakes at one edge, and the flush wins over a commit
        at the same edge.
-     - top bench ``+test=resets``, partition bench (flush and commit at
-       one edge)
+     - top bench ``+test=resets``, partition bench runs ``ring_reset`` and
+       ``both_resets`` (flush and commit at one edge)
    * - R2
      - medium
      - The top's IR-drop run has no figure for the partitions' current, so
