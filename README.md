@@ -22,7 +22,7 @@ work listed below.
 |---|---|---|---|
 | core clock, setup at SS (0.63 V, 100 C) | 904.22 ps, WNS >= 0 | partition +3.0 ps, top +127.9 ps, placed with ideal clocks | runs/01 |
 | hold at FF | >= 0 | not yet measured on a clock tree | |
-| sustained permute throughput | >= 1130 Gb/s | see the top bench's workload run | |
+| sustained permute throughput | >= 1130 Gb/s | 1132.5 Gb/s over the checked steady window (RTL) | top bench `+test=workload`, signoff bench figure `bench_permute_gbps` |
 | issue register to bank write | at most 8 cycles | 8, by the partition bench's stations run and the top bench | tb |
 | partition forward register to spine input register | at most 2 cycles | 1 (spine share E4 to E7 is 3 cycles) | tb |
 | partition starting utilization | 46% | 46.28% (floorplan check) | runs/01 |
@@ -57,11 +57,10 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs the sign-off tool's lock, design, bench, coverage and mutant checks
-and on the top, the flow
-through global placement and scan stitching of the partition with its
-constraint, macro and supply checks, the floorplan and scan check
-(`flow/check_floorplan.tcl`) on both levels, and `signoff run --early` on
-each level.
+on the partition and on the top, the flow through global placement and scan
+stitching of the partition with its constraint, macro and supply checks, the
+floorplan and scan check (`flow/check_floorplan.tcl`) on both levels, and
+`signoff run --early` on each level. On a clean clone it took 9.5 minutes.
 
 `make place-partition place-top` builds both levels through detailed
 placement. Each stage writes a database under `build/` and is redone only
