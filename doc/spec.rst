@@ -607,7 +607,11 @@ from that budget and leaves M7 tracks for top signals.
 
 The top's IR run loads each partition with its measured power, macros
 included. The macros alone are 8 x 1.2 + 2 x 2.0 = 13.6 mW per partition.
-The run fails if a partition draws no current.
+The sign-off tool takes a hardened block's power from the block's own
+sign-off run unless a figure is given, so each partition instance draws the
+power of the partition's workload. A check that fails the top when a
+partition draws no current is to be added with the first top-level IR run,
+and has not been run yet.
 
 Sizing
 ------
@@ -619,5 +623,14 @@ change in throughput.
 The first estimate is 22,000 cells per partition and 14,000 in the spine,
 about 102,000 placed cells in all, with 40 SRAM macros. At 46% utilization
 the first outline leaves about 2,790 um2 per partition for cells after the
-macros, against about 2,450 um2 estimated. For the measured figures, see
-the runs table.
+macros, against about 2,450 um2 estimated.
+
+The first synthesis (run 01) gave 13,669 cells in the partition, its 10
+macros and 2,870 flip-flops included, and 13,425 cells in the top's own
+logic, its four partition instances included. Both are below the estimate,
+because the network is mostly two-input multiplexers and the registers are
+what the station table needs and no more. The counts are reported as
+measured. At 46% utilization the measured area gives a partition of
+112.632 x 129.984 um and a die of 524.640 x 145.920 um, about 3.6 times as
+wide as it is tall because the spine keeps its 50 um width. This is the
+outline of the first floorplan. The outline is frozen with the RTL.
