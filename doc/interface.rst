@@ -393,7 +393,12 @@ changes nothing.
 
 A row that arrives while its partition already holds a staged row, or is
 still handing one over, is refused. The staged row is kept and the overrun
-flag is set.
+flag is set. A row is judged when its header reaches the partition's node.
+The node learns that a commit has emptied its staging register through a
+synchronizer, at most 3 ``ring_clk`` cycles after the commit's E2, so a
+header that arrives before then is refused too. Software sends the next
+row to a partition after a status read of that partition shows ``staged``
+at 0.
 
 A row is staged in the core at most 8 ``ring_clk`` cycles after the last
 byte of its frame is sampled on ``ring_rx``, so a commit issued after that

@@ -1,9 +1,6 @@
 #!/usr/bin/env python3
-"""Route 128-element permutations through the 13-stage Benes network of the
-permute unit and write the four partition pattern rows of each one.
-
-Usage: python3 tools/benes_patterns.py [--out DIR]
-"""
+"""Route 128-element permutations through the 13-stage Benes network and
+write the four partition pattern rows of each one."""
 
 import argparse
 import sys
