@@ -53,15 +53,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
+      "+test=workload +seed=2",
+      "+test=lanes +seed=1",
       "+test=lanes +seed=2",
-      "+test=ring +seed=3",
-      "+test=parity +seed=4",
-      "+test=named +seed=5",
-      "+test=resets +seed=6",
-      "+test=resets +seed=7",
-      "+test=lanes +seed=8",
-      "+test=ring +seed=9",
-      "+test=workload +seed=10"
+      "+test=ring +seed=1",
+      "+test=ring +seed=2",
+      "+test=parity +seed=1",
+      "+test=parity +seed=2",
+      "+test=named +seed=1",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=resets +seed=3"
     ]
   },
   "spec": "doc/spec.rst",
