@@ -12,3 +12,4 @@ software-radio baseband DSP, in ASAP7 at 1105.92 MHz.
    bus_plan
    integration
    design_review
+   verification

@@ -1,0 +1,111 @@
+Verification
+============
+
+Two self-checking testbenches are written from the Interface chapter, apart
+from the RTL. The top-level bench (``tb/vrf_top_tb.sv``) drives ``vrf_top``
+as the decoder, the lane clusters and the ring host would, and checks every
+result against the reference model (``model/vrf_model_pkg.sv``). The
+partition bench (``tb/vrf_partition_tb.sv``) drives one ``vrf_partition``
+as the spine would and measures its pipeline stations at its own ports. Both
+run under the sign-off tool's bench, coverage and mutant checks in CI.
+
+Top-level runs
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``workload``
+     - 16 or more patterns loaded over the ring, then one permute every cycle
+       with a new pattern and source each cycle, every result read back and
+       checked; prints ``FIGURE permute_gbps`` over the steady window
+   * - ``lanes``
+     - both read ports, byte-masked lane writes, reads 4 to 7 cycles after a
+       write, read with permute, permute with write
+   * - ``ring``
+     - staging, commit, commit with nothing staged, overrun, status while
+       staged, clear, commit with permute, reload of a pattern in use (every
+       result wholly old or wholly new, switching at the commit)
+   * - ``parity``
+     - a row with bad parity, the first error's index held, no torn index
+       across many status reads
+   * - ``named``
+     - the 128-point FFT bit reversal and the NR polar sub-block interleaver
+       rows from ``tests/cases``, checked against the permutations
+       themselves
+   * - ``resets``
+     - each reset alone in mid-traffic, both together, at minimum length,
+       across the frame end and handshake window of a row, the first
+       accepted cycle after each reset, a ring reset meeting a commit
+
+The workload run measured 1132.5 Gb/s on the RTL (signoff bench figure
+``bench_permute_gbps``), against at least 1130.
+
+Stations
+--------
+
+The partition bench's ``stations`` runs probe each station twice: the new
+value must be absent after the edge before its own and present after it.
+With S the edge at which the ``cmd_`` ports are sampled (E1), it shows
+``lane_opa`` and ``lane_opb`` at S+2 (E3), ``fwd_data`` and ``fwd_switch`` at
+S+3 (E4), ``ret_data`` and ``lane_result`` sampled at S+6 (E7), and the write
+at S+7 (E8), with the bypass at a distance of 6. The top bench shows the
+write visible to a read issued 6 cycles after the write's issue and not 5.
+The specification's latency derivation combines the two.
+
+Mutants
+-------
+
+Both levels pass the sign-off tool's bars. The survivors of the last runs,
+and why each is left, are listed here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - status
+   * - partition
+     - ``vrf_partition.sv`` ``!permute_e1`` stuck at 1 in the lane-write flag
+     - Equivalent at the ports. The extra load of the lane result register
+       on a permute with write is never used, because the write select and
+       mask follow the permute flag and every later lane write reloads the
+       register before its own E8.
+   * - partition
+     - ``vrf_bank_ram.sv`` read enable of a copy-B bank stuck at 1
+     - Equivalent at the ports. Operand B is captured only after a real read
+       of the same address, so the extra reads never reach a port. Shift
+       mode is not functional.
+   * - top
+     - ``vrf_partition.sv`` reset terms of the read and lane-write pipeline
+       flags (three mutants)
+     - Not reachable from the top's ports, because the spine masks every
+       command with its issue valid, which the core reset clears. The
+       partition bench kills the same mutants at the partition's ports with
+       commands driven during reset and one-cycle reset pulses.
+   * - top
+     - ``vrf_ring_node.sv`` core reset term of the byte-take enable
+     - Equivalent at the ports. The collection flag is cleared by the same
+       reset, so at most one byte enters the buffer, and no request follows
+       before a whole new frame has shifted through it.
+
+Known gaps
+----------
+
+- Gate-level simulation of the netlists (signoff gatesim) has not been run.
+- Scan is not simulated. ``scan_en`` is 0 in every run and ``scan_out`` is
+  not checked. A shift simulation through every chain is still to be
+  written.
+- An operation that meets the first edge of a core reset at its E8, E2 or E3
+  may legally go either way. The benches accept either outcome and stop
+  checking the register or pattern concerned until it is rewritten.
+- Not checked, because the Interface chapter leaves them open: port A after
+  a commit with permute and no read, commit with permute and write, overrun
+  across a core reset, and parity errors within 12 ``ring_clk`` cycles of a
+  clear.
+- The hop-count node field cannot be told apart from direct addressing at
+  the top's ports. The partition bench checks the decrement.
+- Verilator stops at the first ``$error``, so a failing run reports only its
+  first mismatch.
