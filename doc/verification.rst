@@ -79,12 +79,14 @@ and why each is left, are listed here.
        of the same address, so the extra reads never reach a port. Shift
        mode is not functional.
    * - top
-     - ``vrf_partition.sv`` reset terms of the read and lane-write pipeline
-       flags (three mutants)
-     - Not reachable from the top's ports, because the spine masks every
-       command with its issue valid, which the core reset clears. The
-       partition bench kills the same mutants at the partition's ports with
-       commands driven during reset and one-cycle reset pulses.
+     - ``vrf_partition.sv`` reset term of the lane-write pipeline flags
+       after E2
+     - Equivalent at the ports. The bank write enable carries the reset
+       itself, the E2 flag is cleared by the reset, so the later stages are
+       empty within 6 cycles of a reset that lasts at least 64, and every
+       later lane write reloads the lane result register before its own
+       E8. The partition bench kills it at the partition's ports with one-
+       and two-cycle reset pulses.
    * - top
      - ``vrf_ring_node.sv`` core reset term of the byte-take enable
      - Equivalent at the ports. The collection flag is cleared by the same
