@@ -93,6 +93,17 @@ and why each is left, are listed here.
        reset, so at most one byte enters the buffer, and no request follows
        before a whole new frame has shifted through it.
 
+Four-state check
+----------------
+
+``make xcheck`` simulates ``vrf_top`` in Icarus with every data input
+unknown, holds both resets for their minimum length, and then samples the
+control outputs (``ring_tx_strobe``, ``scan_out``) on every ``ring_clk`` edge
+while no-operation issues with unknown fields arrive. It passes with 58
+samples. On a copy of the RTL in which the spine's ring output strobe was
+made to depend on the unknown ring data, it failed on all 58 samples, as it
+should.
+
 Known gaps
 ----------
 

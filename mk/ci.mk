@@ -4,9 +4,9 @@ CI_CHECKS_PARTITION ?= lock,design,bench,coverage,mutants
 CI_CHECKS_TOP ?= lock,design,bench,coverage,mutants
 CHECK_ENV = BUILD_DIR=$(BUILD)/$(1) PARTITION_VIEWS=$(PARTITION_VIEWS) SDC=flow/sdc/$(1)_func.sdc
 
-.PHONY: ci ci-bench-partition ci-bench-top ci-early-partition ci-early-top ci-floorplan
+.PHONY: ci ci-bench-partition ci-bench-top ci-early-partition ci-early-top ci-floorplan xcheck
 
-ci: ci-bench-partition ci-bench-top ci-flow ci-floorplan ci-early-partition ci-early-top
+ci: ci-bench-partition ci-bench-top xcheck ci-flow ci-floorplan ci-early-partition ci-early-top
 
 ci-bench-partition:
 	signoff run signoff/vrf_partition.toml --only $(CI_CHECKS_PARTITION) --out $(SIGNOFF_OUT)/ci_partition
@@ -35,3 +35,7 @@ ci-floorplan: $(P)/4_scan_swap.odb $(P)/6_scan_stitch.odb $(T)/2_floorplan.odb
 	  CHECK_STAGE=floorplan $(OPENROAD) flow/check_floorplan.tcl > $(BUILD)/checks/top_floorplan.log 2>&1 \
 	  || { grep -E '^FAIL|Error' $(BUILD)/checks/top_floorplan.log; exit 1; }
 	@cat $(BUILD)/checks/partition_floorplan.txt $(BUILD)/checks/partition_placed.txt $(BUILD)/checks/top_floorplan.txt
+
+# four-state simulation: no control output of the top is unknown after reset
+xcheck:
+	bash tests/xcheck/run.sh
