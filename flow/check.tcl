@@ -1,4 +1,5 @@
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/check_result.tcl
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -90,18 +91,4 @@ foreach inst [$block getInsts] {
 }
 lappend lines "unconnected_supply_pins $open_supplies"
 
-set handle [open $::env(OUTPUT) w]
-puts $handle [join $lines "\n"]
-foreach failure [lrange $failures 0 49] {
-  puts $handle "FAIL $failure"
-}
-close $handle
-puts [join $lines "\n"]
-
-if {[llength $failures]} {
-  foreach failure [lrange $failures 0 19] {
-    puts "FAIL $failure"
-  }
-  file rename -force $::env(OUTPUT) $::env(OUTPUT).failed
-  error "flow check: [llength $failures] failures"
-}
+finish_check "flow check" $lines $failures

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/check_result.tcl
 source [file dirname [info script]]/settings/scan.tcl
 
 set block [ord::get_db_block]
@@ -397,18 +398,4 @@ if {$::env(CHECK_STAGE) eq "placed"} {
   }
 }
 
-set handle [open $::env(OUTPUT) w]
-puts $handle [join $lines "\n"]
-foreach failure [lrange $failures 0 49] {
-  puts $handle "FAIL $failure"
-}
-close $handle
-puts [join $lines "\n"]
-
-if {[llength $failures]} {
-  foreach failure [lrange $failures 0 19] {
-    puts "FAIL $failure"
-  }
-  file rename -force $::env(OUTPUT) $::env(OUTPUT).failed
-  error "floorplan check: [llength $failures] failures"
-}
+finish_check "floorplan check" $lines $failures
