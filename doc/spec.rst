@@ -509,7 +509,9 @@ Floorplan
 
 The figures below are the first estimate. The outline is fixed at RTL
 freeze from the measured cell area at 46% partition utilization (cells,
-taps and macros over the core).
+taps and macros over the core). The first floorplan built from measured
+area (run 01) has partitions of 112.632 x 129.984 um and a die of
+524.640 x 145.920 um, with the same arrangement.
 
 .. list-table::
    :header-rows: 1
@@ -571,8 +573,12 @@ Pins follow these rules:
 
 Mirroring keeps pin heights and reverses the order of the north-edge pins.
 Partition origins lie on the track grid: y on multiples of 0.192 um (the M4
-and M6 pitches), and x on the M5 pitch of 0.048 um, with the right edges of
-the mirrored copies on it too.
+and M6 pitches) and x on the M5 pitch of 0.048 um. The partition is 24 nm
+more than a multiple of 96 nm wide. Its centre line is then an M5 track, so
+``clk`` sits exactly at the middle of the south edge, and a copy mirrored
+about its own vertical axis keeps every north and south pin on the top's
+M5 tracks. The floorplan check verifies that every pin of every placed copy
+lies on a track of the top.
 
 Clocking
 --------
