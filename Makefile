@@ -13,13 +13,16 @@ STAGE_TIMEOUT ?= 3600
 
 OPENROAD := openroad -exit -no_init -threads 8
 YOSYS := yosys
-SETTINGS := $(sort $(wildcard flow/settings/*.tcl))
+# the tree and routing settings feed only the stages from the tree on, so
+# that a change there leaves placement as it is
+LATE_SETTINGS := flow/settings/cts.tcl flow/settings/route.tcl
+SETTINGS := $(filter-out $(LATE_SETTINGS),$(sort $(wildcard flow/settings/*.tcl)))
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 VERSIONS := $(BUILD)/tool_versions.txt
 PARTITION_VIEWS := $(BUILD)/vrf_partition/views
 
-.PHONY: all place-partition place-top ci-flow clean-partition clean-top FORCE
-all: place-partition place-top
+.PHONY: all place-partition place-top final-partition final-top signoff ci-flow clean-partition clean-top FORCE
+all: final-partition final-top
 
 # a stamp holds the hash of what a stage reads, and is rewritten only when
 # that hash changes, so stages follow content rather than file dates
@@ -70,6 +73,31 @@ $(BUILD)/$(2)/$(3).odb: $(BUILD)/$(2)/stamps/$(3).hash | $(4)
 $(6)-$(1): $(BUILD)/$(2)/$(3).odb
 endef
 
+# GDS: the routed DEF streamed by KLayout with the kit's cells merged in; the
+# SRAM models have no layout, so their cells may stay empty
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_DIR)/lef/fakeregfile_64x64.lef $(KIT_DIR)/lef/fakeram_256x128.lef
+KIT_GDS := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+PYTHON_EXE ?= python3
+
+# level, design, GDS to merge, extra LEFs
+define gds
+$(BUILD)/$(2)/final.gds: $(BUILD)/$(2)/stamps/final.hash $(3) | $(BUILD)/$(2)/final.odb
+	@echo "[$(2)] gds"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/$(2)/klayout.lyt --lef-files $(abspath $(KIT_LEFS) $(4)) \
+	  --reference-dir $(abspath $(BUILD)/$(2)) > $(BUILD)/$(2)/logs/gds.log 2>&1
+	@GDS_ALLOW_EMPTY='fake.*' timeout $(STAGE_TIMEOUT) klayout -zz -rd design_name=$(2) \
+	  -rd in_def=$(BUILD)/$(2)/final.def -rd in_files="$(3)" -rd seal_file="" -rd layer_map="" \
+	  -rd out_file=$(BUILD)/$(2)/final.gds -rd tech_file=$(BUILD)/$(2)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/$(2)/logs/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(2)/logs/gds.log; rm -f $$@; exit 1; }
+
+gds-$(1): $(BUILD)/$(2)/final.gds
+final-$(1): $(BUILD)/$(2)/final.gds
+endef
+
 # partition
 P := $(BUILD)/vrf_partition
 $(eval $(call level,partition,vrf_partition))
@@ -80,8 +108,14 @@ $(eval $(call stage,partition,vrf_partition,5_global_place,$(P)/4_scan_swap.odb,
 $(eval $(call stage,partition,vrf_partition,6_scan_stitch,$(P)/5_global_place.odb,flow/scan_stitch.tcl,scan-stitch))
 $(eval $(call stage,partition,vrf_partition,7_resize,$(P)/6_scan_stitch.odb,flow/resize.tcl,resize))
 $(eval $(call stage,partition,vrf_partition,8_detail_place,$(P)/7_resize.odb,flow/detail_place.tcl,detail-place))
+$(eval $(call stage,partition,vrf_partition,9_cts,$(P)/8_detail_place.odb,flow/cts.tcl,cts,$(LATE_SETTINGS)))
+$(eval $(call stage,partition,vrf_partition,10_grt,$(P)/9_cts.odb,flow/global_route.tcl,global-route,$(LATE_SETTINGS)))
+$(eval $(call stage,partition,vrf_partition,11_route,$(P)/10_grt.odb,flow/detail_route.tcl,detail-route,$(LATE_SETTINGS)))
+$(eval $(call stage,partition,vrf_partition,12_fill,$(P)/11_route.odb,flow/fill.tcl,fill,$(LATE_SETTINGS)))
+$(eval $(call stage,partition,vrf_partition,final,$(P)/12_fill.odb,flow/final.tcl,final-odb,$(LATE_SETTINGS)))
+$(eval $(call gds,partition,vrf_partition,$(KIT_GDS)))
 
-# top, with the partition read as a block from its placed views
+# top, with the partition read as a block from its routed views
 T := $(BUILD)/vrf_top
 $(eval $(call level,top,vrf_top))
 $(eval $(call stage,top,vrf_top,2_floorplan,$(T)/1_synth.v,flow/floorplan_top.tcl,floorplan,$(P)/stamps/views.hash))
@@ -91,28 +125,41 @@ $(eval $(call stage,top,vrf_top,5_global_place,$(T)/4_scan_swap.odb,flow/global_
 $(eval $(call stage,top,vrf_top,6_scan_stitch,$(T)/5_global_place.odb,flow/scan_stitch.tcl,scan-stitch))
 $(eval $(call stage,top,vrf_top,7_resize,$(T)/6_scan_stitch.odb,flow/resize.tcl,resize))
 $(eval $(call stage,top,vrf_top,8_detail_place,$(T)/7_resize.odb,flow/detail_place.tcl,detail-place))
+$(eval $(call stage,top,vrf_top,9_cts,$(T)/8_detail_place.odb,flow/cts.tcl,cts,$(LATE_SETTINGS)))
+$(eval $(call stage,top,vrf_top,10_grt,$(T)/9_cts.odb,flow/global_route.tcl,global-route,$(LATE_SETTINGS)))
+$(eval $(call stage,top,vrf_top,11_route,$(T)/10_grt.odb,flow/detail_route.tcl,detail-route,$(LATE_SETTINGS)))
+$(eval $(call stage,top,vrf_top,12_fill,$(T)/11_route.odb,flow/fill.tcl,fill,$(LATE_SETTINGS)))
+$(eval $(call stage,top,vrf_top,final,$(T)/12_fill.odb,flow/final.tcl,final-odb,$(LATE_SETTINGS)))
+$(eval $(call gds,top,vrf_top,$(KIT_GDS) $(P)/final.gds,$(P)/views/vrf_partition.lef))
 
 # the top's floorplan waits for the partition's views, so its stage list
 # also needs them in place
 $(T)/2_floorplan.odb: | $(P)/views/vrf_partition.lef
 
-# partition views: abstract and one timing model per corner, each corner in
-# a session of its own
-$(P)/stamps/views.hash: FORCE $(P)/stamps/8_detail_place.hash
-	@$(call update_stamp,flow/views.tcl flow/load.tcl $(SETTINGS) flow/sdc/vrf_partition_func.sdc $(P)/stamps/8_detail_place.hash,)
+# partition views from the routed block: abstract and one timing model per
+# corner, each corner in a session of its own. CI's floorplan check reads
+# views of the placed block instead, since routing takes hours.
+ifneq ($(filter ci ci-floorplan,$(MAKECMDGOALS)),)
+VIEW_SOURCE ?= 8_detail_place
+endif
+VIEW_SOURCE ?= final
 
-$(P)/views/vrf_partition.lef: $(P)/stamps/views.hash | $(P)/8_detail_place.odb
+$(P)/stamps/views.hash: FORCE $(P)/stamps/$(VIEW_SOURCE).hash
+	@$(call update_stamp,flow/views.tcl flow/load.tcl $(SETTINGS) flow/sdc/vrf_partition_func.sdc $(P)/stamps/$(VIEW_SOURCE).hash,$(VIEW_SOURCE))
+
+$(P)/views/vrf_partition.lef: $(P)/stamps/views.hash | $(P)/$(VIEW_SOURCE).odb
 	@mkdir -p $(P)/views $(P)/logs
 	@echo "[vrf_partition] views"
 	@for corner in SS TT FF; do \
 	  DESIGN=vrf_partition BUILD_DIR=$(P) PARTITION_VIEWS=$(PARTITION_VIEWS) VIEW_CORNER=$$corner \
-	  SDC=flow/sdc/vrf_partition_func.sdc INPUT=$(P)/8_detail_place.odb OUTPUT=$(P)/views \
+	  SDC=flow/sdc/vrf_partition_func.sdc INPUT=$(P)/$(VIEW_SOURCE).odb OUTPUT=$(P)/views \
 	  timeout $(STAGE_TIMEOUT) $(OPENROAD) flow/views.tcl > $(P)/logs/views_$$corner.log 2>&1 \
 	    || { tail -20 $(P)/logs/views_$$corner.log; exit 1; }; \
 	done
 	@touch $@
 
 views-partition: $(P)/views/vrf_partition.lef
+final-partition: views-partition
 
 # reports at the placed stage
 define reports
@@ -134,13 +181,23 @@ place-top: detail-place-top report-top
 # CI: the partition through global placement and scan stitching, then the
 # constraint, macro and supply checks
 $(P)/stamps/ci_check.hash: FORCE $(P)/stamps/6_scan_stitch.hash
-	@$(call update_stamp,flow/check.tcl flow/load.tcl $(SETTINGS) flow/sdc/vrf_partition_func.sdc $(P)/stamps/6_scan_stitch.hash,)
+	@$(call update_stamp,flow/check.tcl flow/check_result.tcl flow/load.tcl $(SETTINGS) flow/sdc/vrf_partition_func.sdc $(P)/stamps/6_scan_stitch.hash,)
 
 $(P)/reports/ci_check.txt: $(P)/stamps/ci_check.hash | $(P)/6_scan_stitch.odb
 	$(call run_stage,partition,vrf_partition,ci_check,$(P)/6_scan_stitch.odb,flow/check.tcl)
 
 ci-flow: $(P)/reports/ci_check.txt
 	@cat $<
+
+# sign-off of both levels, the partition first, since the top's levels
+# check reads its verdict; a whole run takes hours, and the top is run even
+# when the partition fails, so that both lists of misses are current
+SIGNOFF_TIMEOUT ?= 36000
+signoff: final-partition final-top
+	status=0; \
+	timeout $(SIGNOFF_TIMEOUT) signoff run signoff/vrf_partition.toml --out $(BUILD)/signoff/vrf_partition || status=1; \
+	timeout $(SIGNOFF_TIMEOUT) signoff run signoff/vrf_top.toml --out $(BUILD)/signoff/vrf_top || status=1; \
+	exit $$status
 
 clean-partition:
 	rm -rf $(P)

@@ -99,7 +99,9 @@ for {set pair 0} {$pair < $pair_count} {incr pair} {
 set patterns [macro_insts fakeram_256x128]
 set pattern_width 16.72
 set pattern_height 84.0
-set pattern_y [expr {($bank_y - $macro_halo - $pattern_height) / 2.0 + $macro_halo}]
+# they stand on the south halo, so that the channel above them (7.8 um)
+# can carry the banks' pin escape; centred, it was 3.9 um and overflowed
+set pattern_y $macro_halo
 place_block [lindex $patterns 0] $macro_edge_margin $pattern_y MY
 place_block [lindex $patterns 1] [expr {$macro_edge_margin + $pattern_width + $pattern_channel}] $pattern_y R0
 

@@ -104,6 +104,59 @@ foreach row [$block getRows] {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# tie cells of tied partition inputs, each at the end of the row segment
+# beside its pin; from the strips their wires would have to run along the
+# narrow margins and channels, whose vertical tracks can't carry them
+set endcap [[$db findMaster $tap_cell] getWidth]
+set row_fill [dict create]
+set tied 0
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} { continue }
+  set net NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+  }
+  if {$net eq "NULL"} { continue }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst} { lappend sinks $iterm }
+  }
+  if {[llength $sinks] != 1 || [[[[lindex $sinks 0] getInst] getMaster] getName] ne "vrf_partition"} { continue }
+  set pin_box [[lindex $sinks 0] getBBox]
+  set partition_box [[[lindex $sinks 0] getInst] getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set west [expr {[$pin_box xMin] - [$partition_box xMin] < [$partition_box xMax] - [$pin_box xMax]}]
+  set width [[$inst getMaster] getWidth]
+
+  # nearest row segment on the pin's side with room left, searched outward
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$west ? [$box xMax] > [$partition_box xMin] : [$box xMin] < [$partition_box xMax]} { continue }
+    if {$west ? [$box xMax] < [$partition_box xMin] - [dbu [expr {2 * $macro_halo}]] :
+        [$box xMin] > [$partition_box xMax] + [dbu [expr {2 * $macro_halo}]]} { continue }
+    set used [expr {[dict exists $row_fill $row] ? [dict get $row_fill $row] : 0}]
+    if {[$box dx] - 2 * $endcap - $used < $width} { continue }
+    set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $row
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no row beside [[[lindex $sinks 0] getInst] getName]/[[[lindex $sinks 0] getMTerm] getName] for its tie cell"
+  }
+  set box [$best getBBox]
+  set used [expr {[dict exists $row_fill $best] ? [dict get $row_fill $best] : 0}]
+  set x [expr {$west ? [$box xMax] - $endcap - $used - $width : [$box xMin] + $endcap + $used}]
+  $inst setOrient [$best getOrient]
+  $inst setLocation $x [$box yMin]
+  $inst setPlacementStatus FIRM
+  dict set row_fill $best [expr {$used + $width}]
+  incr tied
+}
+puts "tie cells beside partition pins: $tied"
+
 # pins
 proc pin_at {name layer x y} {
   set size [dict get {M4 {0.192 0.024} M5 {0.024 0.192} M6 {0.192 0.032}} $layer]

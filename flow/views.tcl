@@ -1,9 +1,18 @@
 # write_timing_model would add the port drivers' delay to every arc
 set ::timing_view_without_drivers 1
+set routed [string match */final.odb $::env(INPUT)]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 source [file dirname [info script]]/load.tcl
 
 set corner_tag $::env(VIEW_CORNER)
-estimate_parasitics -placement
+if {$routed} {
+  read_spef $build_dir/final.spef
+  read_sdc $::env(SDC)
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name vrf_partition_$corner_tag -cell_name $design \
   $::env(OUTPUT)/${design}_$corner_tag.lib
 

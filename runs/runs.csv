@@ -1,3 +1,12 @@
 run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 01,2026-12-25,vrf_partition,8_detail_place,3.0,0.0,-13.5,554,,2271.8,first placement; ideal clocks; hold before the tree
 01,2026-12-25,vrf_top,8_detail_place,127.9,0.0,-2.7,13339,,2167.4,first placement from placed partition views; 9972 of the overflow on M3
+02,2026-12-25,vrf_partition,9_cts,-21.1,,-72.7,,,,SRAM clock buffers at the macro pins; far end of the leaf net gave a 244 ps edge
+02,2026-12-25,vrf_partition,9_cts,-4.4,-42.6,-13.6,,,,SRAM clock buffers beside the nearest leaf buffer
+02,2026-12-25,vrf_partition,9_cts,-1.1,-4.7,-42.7,,,,pattern macros moved south; SRAM clock buffers halfway to the pin; one hold pass
+03,2026-12-25,vrf_partition,10_grt,,,,43,,,channel above the pattern macros widened to 7.8 um; 50 iterations; GRT-0116
+03,2026-12-25,vrf_partition,10_grt,,,,285,,,lower layer reserve; 50 iterations in 24 min; residue in the north-west corner; GRT-0116
+03,2026-12-25,vrf_partition,10_grt,-60.0,,-173.2,1516,,,20 iterations with congestion allowed; legalization after repair failed under the displacement cap (DPL-0036)
+04,2026-12-25,vrf_top,9_report,141.2,0.0,-2.7,0,,2166.6,tie cells of the outer partitions' tied inputs placed beside their pins; 4 um edge margin; on placed partition views
+05,2026-12-25,vrf_partition,10_grt,-60.0,,-173.2,1516,,,repair_design at global routing: 564 slew buffers; DPL-0036 on two cells in the north-west corner; routing not reached
+05,2026-12-25,vrf_partition,10_grt,-23.9,,-31.1,,,,scratch global route with 3 iterations (overflow not printed): hold at the pattern macros and setup at the bank write data as after the tree

@@ -25,7 +25,9 @@ set tap_distance 25
 # top strips, channels and spine
 set south_strip [snap_near 10.0 $y_grid]
 set north_strip [snap_near 6.0 $y_grid]
-set edge_margin [snap_near 2.0 $x_grid]
+# the outer margins hold the tie cells of the outer partitions' unused
+# feedthrough inputs, beside their pins and clear of the partition halo
+set edge_margin [snap_near 4.0 $x_grid]
 set channel_width [snap_near 5.0 $x_grid]
 set spine_gap [snap_near 5.0 $x_grid]
 set spine_min_width [snap_near 50.0 $x_grid]

@@ -1,0 +1,13 @@
+# clock tree
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_cluster_size 20
+set cts_cluster_diameter 40
+# sram clock pins stay off the tree builder, which would put them on a
+# macro tree of their own ahead of the registers
+set macro_clock_pins {wclk rclk clk}
+
+# repair after the tree
+# hold margin covers the few ps that a block loses to its neighbours' context
+set hold_margin_ps 10
+set cts_setup_margin_pct 3
