@@ -21,7 +21,7 @@ work listed below.
 | target | required | measured | run |
 |---|---|---|---|
 | core clock, setup at SS (0.63 V, 100 C) | 904.22 ps, WNS >= 0 | partition +3.0 ps, top +127.9 ps, placed with ideal clocks | runs/01 |
-| hold at FF | >= 0 | not yet measured on a clock tree | |
+| hold at FF | >= 0 | partition after its clock tree: -42.7 ps before the second hold pass, not closed | runs/02 |
 | sustained permute throughput | >= 1130 Gb/s | 1132.5 Gb/s over the checked steady window (RTL) | top bench `+test=workload`, signoff bench figure `bench_permute_gbps` |
 | issue register to bank write | at most 8 cycles | 8, by the partition bench's stations run and the top bench | tb |
 | partition forward register to spine input register | at most 2 cycles | 1 (spine share E4 to E7 is 3 cycles) | tb |
@@ -73,9 +73,20 @@ Verilog, KLayout, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 ## Status
 
 Closed: specification and interface, reference model, RTL of both levels,
-both testbenches, constraints for both modes at both levels, placement of
-both levels at the target clock.
+both testbenches (passing, with coverage and mutants in CI), constraints for
+both modes at both levels, placement of both levels at the target clock, the
+partition's clock tree, and the top's placement-stage congestion (13,339
+overflow from tie cells placed far from their pins, 0 after run 04).
 
-Open: clock trees, routing, GDS, hand-off views and full sign-off at both
-levels; flat timing across the levels; IR drop; the top's global-route
-congestion (13,339 overflow on the first placement, mostly M3).
+Open, with the runs that describe them:
+
+- The partition is not routed. Its global route overflows in the north-west
+  corner, where the lane port buffers, the outer edge's feedthrough pins and
+  the bank row meet, and repair there stops on legalization (runs 03
+  and 05). The fix is a floorplan change of the partition.
+- Hence no GDS, no routed views, no full `signoff run` at either level, no
+  flat timing, no IR drop and no gate-level simulation yet. The top's clock
+  tree waits for routed partition views.
+- Clock-pin slew has not been measured on a built tree.
+- Scan is inserted and stitched by the flow, and the floorplan check traces
+  every chain, but no shift simulation has been run.
