@@ -10,3 +10,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 04,2026-12-25,vrf_top,9_report,141.2,0.0,-2.7,0,,2166.6,tie cells of the outer partitions' tied inputs placed beside their pins; 4 um edge margin; on placed partition views
 05,2026-12-25,vrf_partition,10_grt,-60.0,,-173.2,1516,,,repair_design at global routing: 564 slew buffers; DPL-0036 on two cells in the north-west corner; routing not reached
 05,2026-12-25,vrf_partition,10_grt,-23.9,,-31.1,,,,scratch global route with 3 iterations (overflow not printed): hold at the pattern macros and setup at the bank write data as after the tree
+06,2026-12-25,vrf_partition,10_grt,-76.0,-1715.9,,180,,2261.4,inner column 14 -> 8 um so the bank row starts 7.8 um from the outer edge; legalization after repair passed; slack before the repair at global route; 6 threads
+06,2026-12-25,vrf_partition,8_detail_place,2.7,0.0,-13.5,,,2261.4,inner column 8 um; ideal clocks

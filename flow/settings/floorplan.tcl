@@ -55,5 +55,5 @@ set pattern_channel 10.0
 set bank_pair_channel 6.0
 set bank_pair_gap 2.0
 # free column along the inner edge for the pin escape, forward and return registers
-set inner_column 14.0
+set inner_column 8.0
 set macro_halo 2.0
