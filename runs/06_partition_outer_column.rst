@@ -31,7 +31,13 @@ setting changed, at 6 threads, since CI was using the rest of the machine.
 The worst endpoint before repair is now ``thru_fwd_data_out[107]``, a
 feedthrough bit of a northern slice pair whose pins sit at the height of
 the bank row, so its wire crosses the bank macros with no row for a
-repeater. The remaining M6 overflow is the same band. The repair's result
+repeater. The remaining M6 overflow is the same band. Setup repair at
+global routing left 10 endpoints, all of them feedthrough outputs::
+
+      final |  68 | 402 | 92 | 0 | 0 | +0.0% | -63.089 | -189.7 | -189.7 | 10 | thru_ret_data_out[250]
+
+Hold at FF then read -138.6 ps over 577 endpoints before its repair, the
+worst on the scan input of ``lane_data[4]_reg``. The hold repair's result
 and the detailed route were not reached in this session.
 
 Next: keep the side pins of the northern slice pairs off the bank row's

@@ -12,3 +12,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 05,2026-12-25,vrf_partition,10_grt,-23.9,,-31.1,,,,scratch global route with 3 iterations (overflow not printed): hold at the pattern macros and setup at the bank write data as after the tree
 06,2026-12-25,vrf_partition,10_grt,-76.0,-1715.9,,180,,2261.4,inner column 14 -> 8 um so the bank row starts 7.8 um from the outer edge; legalization after repair passed; slack before the repair at global route; 6 threads
 06,2026-12-25,vrf_partition,8_detail_place,2.7,0.0,-13.5,,,2261.4,inner column 8 um; ideal clocks
+06,2026-12-25,vrf_partition,10_grt repair,-63.1,-189.7,-138.6,180,,,after setup repair at global routing: 10 feedthrough endpoints left; hold before its repair
