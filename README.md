@@ -20,7 +20,7 @@ work listed below.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 904.22 ps, WNS >= 0 | partition +3.0 ps, top +127.9 ps, placed with ideal clocks | runs/01 |
+| core clock, setup at SS (0.63 V, 100 C) | 904.22 ps, WNS >= 0 | placed with ideal clocks: partition +2.7 ps (run 06), top +127.9 ps (run 01), +141.2 ps with the tie cells beside their pins (run 04); partition at global routing -63.1 ps after repair (run 06) | runs/ |
 | hold at FF | >= 0 | partition after its clock tree: -42.7 ps before the second hold pass, not closed | runs/02 |
 | sustained permute throughput | >= 1130 Gb/s | 1132.5 Gb/s over the checked steady window (RTL) | top bench `+test=workload`, signoff bench figure `bench_permute_gbps` |
 | issue register to bank write | at most 8 cycles | 8, by the partition bench's stations run and the top bench | tb |
@@ -80,10 +80,13 @@ overflow from tie cells placed far from their pins, 0 after run 04).
 
 Open, with the runs that describe them:
 
-- The partition is not routed. Its global route overflows in the north-west
-  corner, where the lane port buffers, the outer edge's feedthrough pins and
-  the bank row meet, and repair there stops on legalization (runs 03
-  and 05). The fix is a floorplan change of the partition.
+- The partition is not routed. Its global route overflowed in the
+  north-west corner, where the bank row met the outer edge (runs 03 and 05).
+  With the bank row moved 6 um off that edge the overflow fell from 1,516
+  to 180 and repair legalizes, but 10 feedthrough endpoints stay at up to
+  -63 ps, because the northern feedthrough pins sit at the bank row's
+  height and their wires cross the banks with no repeater rows (run 06).
+  The side pin plan or repeater columns in the bank row come next.
 - Hence no GDS, no routed views, no full `signoff run` at either level, no
   flat timing, no IR drop and no gate-level simulation yet. The top's clock
   tree waits for routed partition views.
