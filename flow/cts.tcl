@@ -110,6 +110,10 @@ puts "macro clock pins on the gate-feeding level: $hung"
 # at their centroid, one for each group within leaf_reach of each other.
 # Clock gates and buffers keep their places in the tree, whose balance
 # counts on them.
+# Port registers keep the arrival of the others: their leaf buffer hangs on
+# the net ahead of their driver where that is a buffer, since one more
+# level put 4 return registers 47.6 ps after the port registers' mean
+# (run 10).
 set leaf_master [$db findMaster [lindex $cts_buffers 0]]
 set dbu [$block getDbUnitsPerMicron]
 set leaf_count 0
@@ -124,16 +128,20 @@ foreach net [$block getNets] {
     if {![regexp {^S?DFF?H} [[[$iterm getInst] getMaster] getName]]} { continue }
     lassign [$iterm getAvgXY] found x y
     if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach * $dbu} {
-      lappend far [list $iterm $x $y]
+      lappend far [list $iterm $x $y [faces_port [$iterm getInst]]]
     }
   }
+  set parent $net
+  if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set parent [[[$driver getInst] findITerm A] getNet]
+  }
   while {[llength $far]} {
-    lassign [lindex $far 0] first first_x first_y
+    lassign [lindex $far 0] first first_x first_y first_port
     set group {}
     set rest {}
     foreach sink $far {
-      lassign $sink iterm x y
-      if {abs($x - $first_x) + abs($y - $first_y) <= $leaf_reach * $dbu} {
+      lassign $sink iterm x y port
+      if {$port == $first_port && abs($x - $first_x) + abs($y - $first_y) <= $leaf_reach * $dbu} {
         lappend group $sink
       } else {
         lappend rest $sink
@@ -155,7 +163,7 @@ foreach net [$block getNets] {
       $iterm disconnect
       $iterm connect $leaf
     }
-    [$buffer findITerm A] connect $net
+    [$buffer findITerm A] connect [expr {$first_port ? $parent : $net}]
     [$buffer findITerm Y] connect $leaf
     $buffer setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
     $buffer setPlacementStatus PLACED

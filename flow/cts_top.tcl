@@ -4,6 +4,7 @@ source $flow_dir/settings/cts.tcl
 # the partitions count as used area, which already puts the top over the
 # partition's repair cap
 set repair_max_utilization 95
+set hold_margin_ps $top_hold_margin_ps
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -30,11 +31,6 @@ foreach inst [$block getInsts] {
 # spine's own tree.
 set side_clock clk
 set side_partitions {west u_partition1 east u_partition2}
-
-proc is_repeater {inst} {
-  set master [[$inst getMaster] getName]
-  return [expr {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]}]
-}
 
 proc source_partition {iterm} {
   set net [$iterm getNet]
@@ -234,6 +230,19 @@ proc pin_mean_arrival {iterm clock} {
   return [sta::time_sta_ui [dict get $arrivals $clock slow]]
 }
 
+# the one balance target of a clock: the partitions' registers, from the
+# mean midway arrival at their clock pins
+proc partition_target {clock} {
+  global partition_pins partition_latency block
+  sta::worst_slack_cmd max
+  set values {}
+  dict for {port_net pins} $partition_pins {
+    if {[[[lindex $pins 0] getMTerm] getName] ne $clock} { continue }
+    foreach iterm $pins { lappend values [pin_mean_arrival $iterm $clock] }
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values] + $partition_latency($clock)}]
+}
+
 # mean over the registers named in members, or over all the others
 proc group_arrival {arrivals members {inside 1}} {
   set values {}
@@ -244,13 +253,18 @@ proc group_arrival {arrivals members {inside 1}} {
 }
 
 # trunk from each clock port to the partitions' clock pins: a root buffer
-# at the port and one buffer halfway to each pin; the partitions' own
-# insertion delay comes from their views
+# at the port and repeaters at most trunk_spacing apart on the way to each
+# pin; the partitions' own insertion delay comes from their views.
+# With one buffer halfway, the 100 um wires to the outer partitions were
+# estimated at 49 to 55 ps and extracted at 25 to 49 ps, depending on the
+# layers that the router chose (run 11), which left the partition pins
+# 23 ps apart.
 set latency_file $partition_views/vrf_partition_latency_SS.tcl
 if {![file exists $latency_file]} {
   error "no partition latency in $latency_file"
 }
 source $latency_file
+set dbu [$block getDbUnitsPerMicron]
 set step 25.0
 set trunk_heads [dict create]
 
@@ -271,20 +285,32 @@ dict for {port_net pins} $partition_pins {
   foreach iterm $pins {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set name "[[$iterm getInst] getName]_${clock}_trunk"
-    set branch [add_buffer "${name}_buffer" [expr {($port_x + $pin_x) / 2}] [expr {($port_y + $pin_y) / 2}]]
-    set branch_net [odb::dbNet_create $block $name]
-    $branch_net setSigType CLOCK
-    [$branch findITerm A] connect $trunk
-    [$branch findITerm Y] connect $branch_net
-    $iterm connect $branch_net
+    set length [expr {(abs($pin_x - $port_x) + abs($pin_y - $port_y)) / double($dbu)}]
+    set segments [expr {max(2, int(ceil($length / $trunk_spacing)))}]
+    set input $trunk
+    for {set index 1} {$index < $segments} {incr index} {
+      set fraction [expr {double($index) / $segments}]
+      if {$index == $segments - 1} {
+        set buffer [add_buffer "${name}_buffer" [expr {$port_x + ($pin_x - $port_x) * $fraction}] [expr {$port_y + ($pin_y - $port_y) * $fraction}]]
+        set output [odb::dbNet_create $block $name]
+      } else {
+        set buffer [add_buffer "${name}_repeater$index" [expr {$port_x + ($pin_x - $port_x) * $fraction}] [expr {$port_y + ($pin_y - $port_y) * $fraction}]]
+        set output [odb::dbNet_create $block "${name}_$index"]
+      }
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $output
+      if {$index == 1} { dict set branch_heads $iterm $buffer }
+      set input $output
+    }
+    $iterm connect $input
     lappend branches $iterm
-    dict set branch_heads $iterm $branch
   }
 
   # equal arrival at every partition: the early branches get a buffer
   # ahead of their own until they are within half a buffer of the latest,
   # each round's pad ahead of the last one
-  for {set round 0} {$round < 4} {incr round} {
+  for {set round 0} {$round < 8} {incr round} {
     estimate_parasitics -placement
     set arrivals [lmap iterm $branches {pin_arrival $iterm}]
     set latest [tcl::mathfunc::max {*}$arrivals]
@@ -336,16 +362,15 @@ dict for {buffer location} $side_buffers {
   $buffer setLocation {*}[lmap value $location {expr {round($value)}}]
 }
 
-# side registers against their own partition's registers, by delay buffers
-# ahead of the side tree. Both sides of the comparison are midway between
-# early and late, since the late pin arrival put the target 10 ps high.
+# side registers against the partitions' registers, by delay buffers ahead
+# of the side tree. Both sides of the comparison are midway between early
+# and late, since the late pin arrival put the target 10 ps high.
 dict for {side side_net} $side_nets {
   set partition [dict get $side_partitions $side]
-  set pin [[$block findInst $partition] findITerm $side_clock]
   for {set round 0} {$round < 20} {incr round} {
     estimate_parasitics -placement
     set side_arrival [group_arrival [register_arrivals $side_clock] [dict get $side_members $side]]
-    set partition_arrival [expr {[pin_mean_arrival $pin $side_clock] + $partition_latency($side_clock)}]
+    set partition_arrival [partition_target $side_clock]
     puts [format "%s %s side round %d: side registers %.1f ps, %s registers %.1f ps" \
       $side_clock $side $round $side_arrival $partition $partition_arrival]
     if {$partition_arrival - $side_arrival > $step / 2} {
@@ -359,8 +384,17 @@ dict for {side side_net} $side_nets {
   }
 }
 
+set port_names [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst findITerm CLK] eq "NULL" || [$inst findITerm D] eq "NULL"} { continue }
+  if {[faces_port $inst]} { dict set port_names [$inst getName] 1 }
+}
+puts "port registers: [dict size $port_names]"
+
 # the rest of the spine against the partitions' registers: delay buffers go
-# ahead of the spine's own tree, or ahead of the trunk
+# ahead of the spine's own tree, or ahead of the trunk. For clk the side
+# columns set the mean, so the rest is judged by its port registers, which
+# must sit within the port skew limit of that mean.
 set side_names [dict merge {*}[dict values $side_members]]
 dict for {port_net pins} $partition_pins {
   set clock [[[lindex $pins 0] getMTerm] getName]
@@ -368,9 +402,12 @@ dict for {port_net pins} $partition_pins {
   set trunk_head [dict get $trunk_heads $clock]
   for {set round 0} {$round < 20} {incr round} {
     estimate_parasitics -placement
-    set arrivals [lmap iterm $pins {pin_arrival $iterm}]
-    set partition_arrival [expr {[tcl::mathfunc::max {*}$arrivals] + $partition_latency($clock)}]
-    set spine_arrival [group_arrival [register_arrivals $clock] $side_names 0]
+    set partition_arrival [partition_target $clock]
+    if {$clock eq $side_clock} {
+      set spine_arrival [group_arrival [register_arrivals $clock] $port_names]
+    } else {
+      set spine_arrival [group_arrival [register_arrivals $clock] $side_names 0]
+    }
     puts [format "%s round %d: spine registers %.1f ps, partition registers %.1f ps" \
       $clock $round $spine_arrival $partition_arrival]
     if {$partition_arrival - $spine_arrival > $step / 2} {
@@ -390,6 +427,8 @@ dict for {side partition} $side_partitions {
     $side_clock $side [group_arrival $arrivals [dict get $side_members $side]] $partition \
     [expr {[pin_mean_arrival $pin $side_clock] + $partition_latency($side_clock)}] [group_arrival $arrivals $side_names 0]]
 }
+puts [format "%s: port registers %.1f ps, all registers %.1f ps" $side_clock \
+  [group_arrival $arrivals $port_names] [group_arrival $arrivals {} 0]]
 
 # port budgets follow the built tree
 read_sdc $::env(SDC)

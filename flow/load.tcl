@@ -54,3 +54,39 @@ set_dont_use $dont_use_cells
 source $platform_dir/setRC.tcl
 # clock nets are estimated on M5 rather than the platform's averaged clock wire
 set_wire_rc -clock -layer M5
+
+# buffers and inverters of data paths
+proc is_repeater {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]}]
+}
+
+# registers that face a port through repeaters only, scan ports aside
+proc faces_port {inst} {
+  set net [[$inst findITerm D] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {![string match scan_* [$bterm getName]]} { return 1 }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} { break }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { lappend nets [$iterm getNet] }
+  }
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} { continue }
+    foreach bterm [$net getBTerms] {
+      if {![string match scan_* [$bterm getName]]} { return 1 }
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [is_repeater [$load getInst]]} {
+        lappend nets [[[$load getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return 0
+}

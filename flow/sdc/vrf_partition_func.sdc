@@ -94,6 +94,12 @@ set_input_delay {*}$ring_clock -max 2000 [get_ports {scan_in[1]}]
 set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[1]}]
 set_output_delay {*}$ring_clock -max 2000 [get_ports {scan_out[1]}]
 set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[1]}]
+# With scan_en held low every scan flip-flop selects D, so no scan input
+# is sampled in this mode and its setup is not checked here. Shift mode
+# times these paths, and the scan enable proof shows that scan_en reaches
+# the SE pin of every scan flip-flop and that the scan inputs reach only SI
+# pins. Hold stays checked.
+set_false_path -setup -from [get_ports scan_in*]
 
 # clock domain crossings
 # The row from the ring is held while its request crosses a two-flop

@@ -79,6 +79,12 @@ foreach {chains clock budget} [list $core_chains $core_clock 450 $ring_chains $r
   set_output_delay {*}$clock -max $budget $outputs
   set_output_delay {*}$clock -min 0 $outputs
 }
+# With scan_en held low every scan flip-flop selects D, so no scan input
+# is sampled in this mode and its setup is not checked here. Shift mode
+# times these paths, and the scan enable proof shows that scan_en reaches
+# the SE pin of every scan flip-flop and that the scan inputs reach only SI
+# pins. Hold stays checked.
+set_false_path -setup -from [get_ports scan_in*]
 
 # clock domain crossings
 # Flush (ring reset into the core) and the core reset into the ring domain

@@ -5,6 +5,8 @@ set cts_cluster_size 20
 set cts_cluster_diameter 40
 # clock sinks farther than this from their driver get a leaf buffer
 set leaf_reach 30.0
+# top clock trunk repeater spacing, um
+set trunk_spacing 40.0
 # sram clock pins stay off the tree builder, which would put them on a
 # macro tree of their own ahead of the registers
 set macro_clock_pins {wclk rclk clk}
@@ -12,4 +14,7 @@ set macro_clock_pins {wclk rclk clk}
 # repair after the tree
 # hold margin covers the few ps that a block loses to its neighbours' context
 set hold_margin_ps 10
+# the top's port budgets take their reference from register clock arrivals
+# that move with routing, which cost a scan input 0.75 ps of hold (run 11)
+set top_hold_margin_ps 15
 set cts_setup_margin_pct 3

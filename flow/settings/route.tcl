@@ -7,6 +7,8 @@ set clock_layers [dict create vrf_partition M4-M6 vrf_top M4-M7]
 set layer_adjustments {M2 0.30 M3 0.25 M4 0.25 M5 0.15 M6 0.05 M7 0.15}
 set congestion_iterations 20
 set critical_nets_pct 30
+# slew margin of the last repair on routing estimates
+set route_slew_margin_pct 20
 
 # detailed routing
 set detail_route_iterations 64
