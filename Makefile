@@ -232,3 +232,4 @@ include mk/ci.mk
 include mk/scan.mk
 include mk/flat.mk
 include mk/targets.mk
+include mk/pin_order.mk

@@ -3,59 +3,249 @@ Integration notes
 
 Egilsay-VRF is delivered as one hard macro, ``vrf_top``, placed once in
 each DSP of the SoC. It contains four placed copies of the hardened
-partition ``vrf_partition`` and the spine logic. The views below will be
-produced by the implementation flow and built by ``make``. They are not
-built yet.
+partition ``vrf_partition`` (``u_partition0`` to ``u_partition3``, west to
+east) and the spine logic between the inner two. Partitions 2 and 3 are
+placed mirrored about their vertical axis (MY). The figures in this chapter
+come from the final top database of top run 11, built on the views of
+partition run 10. Both levels have had a complete sign-off run with the
+verdict SIGNOFF OPEN, so the block is not signed off, and the figures will
+be refreshed from the release database.
 
-Hand-off views
---------------
+Outline and orientation
+-----------------------
+
+The block is a rectangle of 528.576 x 145.920 um with its origin at the
+south-west corner. It is 3.62 times as wide as it is tall, against a
+rectangle about four times as wide as tall in the block's requirements.
+The partitions came out smaller than the first estimate while the spine
+kept its 50 um minimum width, which gives the lower ratio. The outline is
+frozen with the RTL (Egilsay-VRF specification, section RTL freeze).
+
+Every position in this chapter and in the pin orders is in the block's own
+coordinates, for the block placed in R0: the decoder interface faces south
+and the lane clusters face north.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - contents
-   * - GDS
-     - full layout of ``vrf_top``, partitions included
-   * - LEF abstract
-     - outline, pins with layer and position, obstructions
-   * - Liberty timing models
-     - ``vrf_top`` at the SS, TT and FF corners
-   * - netlist
-     - final Verilog netlist of ``vrf_top`` and ``vrf_partition``
-   * - SPEF
-     - extracted parasitics of both levels
-   * - SDC
-     - constraints for ``func`` and ``shift``
-   * - bus plan
-     - the Bus plan chapter
-   * - pin orders
-     - pin, layer and position of the decoder and lane-cluster ports
+   * - region
+     - x (um)
+     - y (um)
+   * - ``u_partition0`` (R0)
+     - 3.984 to 116.616
+     - 9.984 to 139.968
+   * - ``u_partition1`` (R0)
+     - 121.632 to 234.264
+     - 9.984 to 139.968
+   * - spine
+     - 239.280 to 289.296
+     - 9.984 to 139.968
+   * - ``u_partition2`` (MY)
+     - 294.288 to 406.920
+     - 9.984 to 139.968
+   * - ``u_partition3`` (MY)
+     - 411.936 to 524.568
+     - 9.984 to 139.968
+   * - south strip
+     - whole width
+     - 0 to 9.984
+   * - north strip
+     - whole width
+     - 139.968 to 145.920
+   * - sensor keep-out
+     - 252.288 to 276.288
+     - 81.960 to 111.960
 
-Timing through the SRAM macros rests on typical-only Liberty views with a
-10% derate, so the block's timing models are estimates there.
+Pin edges
+---------
+
+Every signal pin is an M5 shape 0.024 um wide and 0.192 um deep at the die
+edge, on the block's M5 track grid. The supply pins are the M8 and M9
+straps (see Power). No pin is on the east or west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - x (um)
+     - pin pitch (um)
+   * - ``scan_out``, ``scan_in``, ``scan_en``, ``ring_tx_*``, ``ring_rx_*``,
+       ``ring_rst_n``, ``rst_n``, ``ring_clk``
+     - south
+     - 248.172 to 263.916
+     - 0.384
+   * - ``clk``
+     - south
+     - 264.300
+     -
+   * - ``issue_valid``, ``issue_op``
+     - south
+     - 264.684 to 283.116
+     - 0.384
+   * - ``laneP_opa``, ``laneP_opb``, ``laneP_result``, ``laneP_byte_en``
+     - north, above partition P
+     - 2.988 to 79.692 in from the partition's outer edge
+     - 0.096
+
+Each signal input drives one buffer in the block's north or south strip,
+with these exceptions: ``clk`` and ``ring_clk`` each drive two BUFx12 tree
+roots, ``scan_en`` drives three buffers, and ``issue_op[47:30]`` are
+reserved and connected to nothing.
 
 Pin orders
 ----------
 
-The decoder team receives the order of ``issue_valid`` and
-``issue_op[47:0]``, which sit on the south edge of the spine.
+The pin orders are generated from the final top database by
+``tools/pin_order.py`` (``make pin-order``) and are kept in
+``doc/pin_order/``:
 
-The lane-cluster teams receive the order of the ``laneP_`` ports, which sit
-on the north edge above partition P. Note that partitions 2 and 3 are
-placed mirrored, which reverses the physical order of their north-edge
-pins against partitions 0 and 1. The abstract of each placed copy, as it
-stands in the top's LEF, is the reference for its pin positions.
+.. list-table::
+   :header-rows: 1
 
-The clock, resets, ring and scan ports sit on the south edge, with ``clk``
-at the south centre. Every top port has its own buffer in the block's north
-or south strip, so each input presents one buffer load.
+   * - file
+     - team
+     - pins
+   * - ``decoder.csv``
+     - decoder
+     - every south-edge port: issue interface, clocks, resets, ring and scan
+       (92)
+   * - ``lane0.csv`` to ``lane3.csv``
+     - lane cluster P
+     - ``laneP_opa``, ``laneP_opb``, ``laneP_result`` and
+       ``laneP_byte_en`` (800)
+
+Each file lists pin, layer, position along the edge (the pin centre's x in
+um) and edge, west to east. Its first line names the generator and the
+database, with the database's SHA-256. The generator fails when a port
+group is missing or short of bits, when a pin is off its edge or outside
+the span of its partition or of the spine, and when a signal port falls in
+no file.
+
+Above each partition the lane pins are grouped by byte. Byte i takes 25
+adjacent pins in this order: ``opa[8i]`` to ``opa[8i+7]``, ``opb[8i]`` to
+``opb[8i+7]``, ``result[8i]`` to ``result[8i+7]`` and ``byte_en[i]``. Each
+lane pin lies straight above its partition pin.
+
+Above the mirrored partitions (2 and 3) the lane pin order is reversed
+against partitions 0 and 1. Byte 0 is at the west end above partitions 0
+and 1 and at the east end above partitions 2 and 3, so the lane clusters
+above partitions 2 and 3 must mirror their layout to match:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane cluster
+     - west end pin
+     - x (um)
+     - east end pin
+     - x (um)
+   * - 0
+     - ``lane0_opa[0]``
+     - 6.972
+     - ``lane0_byte_en[31]``
+     - 83.676
+   * - 1
+     - ``lane1_opa[0]``
+     - 124.620
+     - ``lane1_byte_en[31]``
+     - 201.324
+   * - 2
+     - ``lane2_byte_en[31]``
+     - 327.228
+     - ``lane2_opa[0]``
+     - 403.932
+   * - 3
+     - ``lane3_byte_en[31]``
+     - 444.876
+     - ``lane3_opa[0]``
+     - 521.580
+
+Sensor keep-out
+---------------
+
+The chip places its thermal sensor in the keep-out, a box of 24 x 30 um on
+the die's vertical centre line with its centre 24 um north of the die
+centre. Inside it the block has no cells and no wires or vias on M1 to M6
+(target checks, top run 11), and the abstract leaves M1 to M6 open there.
+
+M7 and above over the keep-out belong to the block. Its M7 supply straps
+and four of its M7 signal nets (two of them clock nets of the spine) cross
+the box, and its M8 and M9 supply grid covers it as it covers the whole
+block. The abstract therefore keeps M7 obstructed over the box, and the
+chip may route nothing over the keep-out on M7 to M9. Note that the
+abstract also obstructs M1 to M7 all round the box, so the sensor's wires
+cannot leave the box on any layer of the block.
+
+Clocks
+------
+
+``clk`` runs at 1105.92 MHz (period 904.22 ps) and ``ring_clk`` at 100 MHz,
+asynchronous to each other. In ``shift`` both run at 100 MHz. ``clk``
+enters at the south centre, 12 nm east of the die's centre line, and
+``ring_clk`` one pin pitch west of it. The block's trunk is balanced from
+the ``clk`` pin to the registers of the spine and of the four partitions,
+so the chip drives each clock pin as a single sink.
+
+The port budgets count from the mean arrival of the clock at the block's
+registers, not from the clock pin. The chip must therefore clock its
+interface registers with the block's insertion delay to meet them. Mean
+arrival and range at the spine's registers, from the sign-off timing
+reports of top run 11 (``func``, the same in ``shift``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean (ps)
+     - range (ps)
+     - registers
+   * - ``clk``
+     - SS
+     - 391.2
+     - 371.6 to 440.1
+     - 2,282
+   * - ``clk``
+     - TT
+     - 290.0
+     - 274.8 to 328.3
+     - 2,282
+   * - ``clk``
+     - FF
+     - 233.3
+     - 220.3 to 266.9
+     - 2,282
+   * - ``ring_clk``
+     - SS
+     - 361.5
+     - 359.0 to 366.6
+     - 24
+   * - ``ring_clk``
+     - TT
+     - 270.9
+     - 269.1 to 275.2
+     - 24
+   * - ``ring_clk``
+     - FF
+     - 219.9
+     - 218.5 to 223.8
+     - 24
+
+The partitions' registers sit at 382.6 to 404.6 ps on ``clk`` and 298.5 to
+333.9 ps on ``ring_clk`` at SS (target checks of top run 11, on the
+extracted top with the insertion delay of partition run 10). The spine's
+issue registers, which face the decoder, arrive up to 48.9 ps after the
+``clk`` mean at SS. The timing models carry these arrivals in their port
+arcs.
 
 Port timing
 -----------
 
 The chip must meet these budgets in ``func``. Minimum input and output
-delays are 0.
+delays are 0. The block was closed with a BUFx4_ASAP7_75t_L driving every
+input, 4 fF on every output, 30 ps of setup and 10 ps of hold uncertainty
+and 5% on-chip variation.
 
 .. list-table::
    :header-rows: 1
@@ -72,33 +262,214 @@ delays are 0.
      - 4 ns input delay on ``ring_clk``
    * - ``ring_tx_data``, ``ring_tx_strobe``
      - 4 ns output delay on ``ring_clk``
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - 2 ns input and output delay, on ``clk`` for even chains and
+       ``ring_clk`` for odd chains
+   * - ``rst_n``, ``ring_rst_n``
+     - asynchronous (see Resets)
 
-Clocks and resets
------------------
+Resets
+------
 
-``clk`` must run at 1105.92 MHz (period 904.22 ps) and ``ring_clk`` at
-100 MHz, asynchronous to each other. In ``shift`` mode both run at
-100 MHz. The block's clock tree is balanced from the ``clk`` port, so the
-chip drives it as a single sink at the south centre.
+``rst_n`` resets the core and ``ring_rst_n`` the register ring. Both are
+asynchronous and active low, and each is synchronized once in the spine.
+Either can be applied alone, and both together act as each alone. Each
+must be held low for its minimum length with both clocks running:
 
-``rst_n`` and ``ring_rst_n`` are asynchronous and active low, and are
-synchronized inside the block. The chip must hold each one low for at least
-the minimum length given in the Interface chapter, section Resets, with
-both clocks running. Either reset can be applied alone.
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - in ``func``
+   * - ``rst_n``
+     - 64 ``clk`` cycles and 5 ``ring_clk`` cycles, whichever is longer
+     - 57.9 ns
+   * - ``ring_rst_n``
+     - 5 ``ring_clk`` cycles and 64 ``clk`` cycles, whichever is longer
+     - 57.9 ns
+
+Let R0 be the first edge of a reset's own clock at which the released reset
+is sampled high. The block accepts ``issue_valid`` from ``clk`` edge R0+3
+of ``rst_n``, ``ring_rx_strobe`` from ``ring_clk`` edge R0+3 of
+``ring_rst_n``, and a write-row frame whose header is sampled 8 or more
+``ring_clk`` cycles after R0 of ``rst_n``. Neither reset clears the
+registers or the pattern store, whose contents are unknown after power-up.
+Software must therefore load and commit every pattern row before the first
+permute that uses it, and write every register before it is read. The full rules are in the Interface chapter, section
+Resets.
+
+Register ring
+-------------
+
+The chip drives ``ring_rx_data[7:0]`` and ``ring_rx_strobe`` and receives
+``ring_tx_data[7:0]`` and ``ring_tx_strobe``, all on ``ring_clk``. A byte
+passes through the spine's input register, the nodes of partitions 0 to 3
+and the spine's output register, and appears on ``ring_tx`` 6 ``ring_clk``
+cycles after it was sampled. Frames and status are given in the Interface
+chapter, section Register ring. Note that a header leaves ``ring_tx`` as
+it entered, so blocks placed in series on one ring cannot be addressed
+apart.
 
 Scan
 ----
 
-The block has ``scan_en``, ``scan_in[9:0]`` and ``scan_out[9:0]``. Each
-chain holds flip-flops of one clock, and the chains are numbered as in the
-Interface chapter, section Scan. ``scan_en`` must be 0 in functional mode.
-It also drives the SE pin of every clock gate, so all gated clocks run
-while it is 1. Chain lengths are set by the flow and given with the views.
+Scan is full, with ten chains, each on one clock. In ``shift``
+(``scan_en`` at 1) both clocks run at 100 MHz and chain k shifts from
+``scan_in[k]`` to ``scan_out[k]``. ``scan_en`` must be 0 in ``func``. It
+also drives the test enable of every clock gate, so every gated clock runs
+while it is 1. The lengths come from the scan chain reports of top run 11
+and partition run 10, and the scan shift test passes on both final
+netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - registers
+     - length
+   * - 0, 2, 4, 6
+     - ``clk``
+     - partition 0, 1, 2, 3
+     - 2,576
+   * - 1, 3, 5, 7
+     - ``ring_clk``
+     - partition 0, 1, 2, 3
+     - 294
+   * - 8
+     - ``clk``
+     - spine
+     - 2,282
+   * - 9
+     - ``ring_clk``
+     - spine
+     - 24
+
+A load of the longest chain takes 2,576 shift cycles (25.76 us at 100 MHz).
 
 Power
 -----
 
-M8 and M9 carry the block's power grid and no signals. The block's static
-IR drop limit of 3% per rail is split as 1.0% in each partition and 2.0%
-at the top, measured from the block's power pins. The chip must hold its
-own drop up to those pins within its own budget, outside these 3%.
+The block is fed from supply bumps on M9. VDD bumps stand in 24 columns at
+x = 10.8 + 21.6n um (n = 0 to 23), and VSS bumps in 24 columns half a pitch
+east, at x = 21.6 + 21.6n um. Both are in five rows, at y = 14.592, 43.776,
+72.960, 102.144 and 131.328 um, which gives 120 bumps on each net. The
+block's M9 straps (1.6 um wide, vertical, 10.8 um pitch) stand one of each
+net 2.7 um either side of every bump column, and each bump lands on the
+nearest strap of its net. The M8 straps (1.6 um wide, horizontal, 5.4 um
+pitch) are pins as well. M8 and M9 carry no signals.
+
+The static IR drop limit of 3% per rail is shared as 2.0% at the top and
+1.0% in each partition, measured from the block's M9 pins. The chip must
+hold its own drop up to those pins within its own budget, outside these 3%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - VDD
+     - VSS
+     - run
+   * - top (limit 2.0%)
+     - 0.93%
+     - 1.33%
+     - top run 11
+   * - partition (limit 1.0%)
+     - 0.95%
+     - 0.92%
+     - partition run 10
+   * - sum (limit 3%)
+     - 1.88%
+     - 2.25%
+     - target checks, top run 11
+
+In the sign-off power run of the testbench workload at TT the block draws
+310.6 mW, of which 302.8 mW in the four partitions (top run 11).
+
+Timing models
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - process, voltage, temperature
+     - use
+   * - SS
+     - slow, 0.63 V, 100 C
+     - setup
+   * - TT
+     - typical, 0.70 V, 25 C
+     - power and IR drop
+   * - FF
+     - fast, 0.77 V, 0 C
+     - hold
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``ring_clk``
+     - ``scan_en``
+   * - ``func``
+     - 904.22 ps
+     - 10 ns
+     - 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - 1
+
+The Liberty models are written from the flat extracted design in ``func``,
+one per corner. At the top the sign-off run of top run 11 meets setup by
+19.9 ps at SS and misses hold by 0.75 ps at FF on one scan input path.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - ``vrf_top.gds``
+     - full layout, the partitions' layouts merged in
+   * - ``vrf_top.lef``
+     - outline, signal pins as placed, M1 to M7 obstructed except the
+       keep-out on M1 to M6, M8 and M9 supply straps as VDD and VSS pins
+   * - ``vrf_top_SS.lib``, ``vrf_top_TT.lib``, ``vrf_top_FF.lib``
+     - timing model of the flat extracted design at each corner
+   * - netlists
+     - final gate-level netlists of ``vrf_top`` and ``vrf_partition``
+   * - SPEF
+     - extracted parasitics of both levels at SS, TT and FF
+   * - SDC
+     - constraints of ``vrf_top`` for ``func`` and ``shift``, standalone
+   * - pin orders
+     - ``doc/pin_order/`` (see Pin orders)
+   * - bus plan
+     - the Bus plan chapter
+
+Estimates
+---------
+
+The SRAM macros have Liberty views at the typical corner only, and timing
+through them carries a 10% derate. The figures that rest on those views
+are estimates:
+
+- the setup and hold slack of both levels, which include paths through the
+  macros
+- the power and the IR drop, which take the macros' power from typical
+  data
+- the partitions' clock insertion delay at SS and FF, because the macros
+  load the partitions' clock trees with their typical pin capacitance at
+  every corner
+
+Every port path starts or ends at a register without crossing a macro, and
+no macro hangs on the spine's clock tree. The timing models' port arcs and
+the spine's clock arrivals therefore do not rest on the SRAM views beyond
+the partitions' insertion delay.
