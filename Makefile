@@ -211,7 +211,7 @@ signoff: final-partition final-top
 # own checks of what the sign-off tool does not judge
 own-checks:
 	status=0; \
-	for target in scan-shift-partition scan-shift-top flat-timing target-checks xcheck; do \
+	for target in scan-shift-partition scan-shift-top scan-enable-proof flat-timing target-checks xcheck; do \
 	  $(MAKE) $$target || { echo "FAIL $$target"; status=1; }; \
 	done; \
 	exit $$status
@@ -233,3 +233,4 @@ include mk/scan.mk
 include mk/flat.mk
 include mk/targets.mk
 include mk/pin_order.mk
+include mk/proof.mk

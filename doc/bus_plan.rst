@@ -12,7 +12,13 @@ budget.
 All figures are the first plan. They must be met in flat extracted timing
 across both levels in all four placed contexts (the four partition
 instances: two outer and two inner, the east pair mirrored), and will be
-updated from the runs.
+updated from the runs. The measured column of each table gives the worst
+figure of that flat timing over the four contexts, from |flat_run|, with
+the contexts that give it in parentheses (p0 to p3 for ``u_partition0`` to
+``u_partition3``). The column is generated from the flat timing output,
+as the included file states, and is regenerated on every release run.
+
+.. include:: bus_plan_measured.rst
 
 Bus groups
 ----------
@@ -96,20 +102,31 @@ The forward data and switch settings are worst from an outer partition:
 
    * - segment
      - budget (ps)
+     - measured (ps), |flat_run|
    * - forward register to partition pin
      - 180
+     - |flat_fwd_reg_to_pin|
    * - channel hop, outer to inner partition
      - 20
+     - |flat_fwd_hop_outer|
    * - feedthrough, ``thru_fwd_*_in`` to ``thru_fwd_*_out``
      - 200
+     - |flat_fwd_feedthrough|
    * - channel hop, inner partition to spine
      - 20
+     - with the next row
    * - spine pin to spine input register
      - 200
+     - |flat_fwd_pin_to_spine|, hop included
    * - sum
      - 620
+     -
    * - margin against 874.22
      - 254
+     - |flat_fwd_slack|, worst path slack
+
+The spine is flattened into the top, so flat timing measures the hop to
+the spine and the spine's own share as one segment, against their sum.
 
 The return data is worst to an outer partition:
 
@@ -118,18 +135,25 @@ The return data is worst to an outer partition:
 
    * - segment
      - budget (ps)
+     - measured (ps), |flat_run|
    * - spine output register to spine pin
      - 150
+     - with the next row
    * - channel hop, spine to inner partition
      - 20
+     - |flat_ret_spine_to_pin|, spine share included
    * - feedthrough, ``thru_ret_data_in`` to ``thru_ret_data_out``
      - 200
+     - |flat_ret_feedthrough|
    * - channel hop, inner to outer partition
      - 20
+     - |flat_ret_hop_outer|
    * - partition pin to return register
      - 484
+     - |flat_ret_pin_to_reg|
    * - sum
      - 874
+     - |flat_ret_slack|, worst path slack
 
 The command and core reset are worst to an outer partition:
 
@@ -138,15 +162,25 @@ The command and core reset are worst to an outer partition:
 
    * - segment
      - budget (ps)
+     - measured (ps), |flat_run|
    * - issue register to partition pin, through the south strip
      - 450
+     - |flat_cmd_issue_to_pin|
    * - partition pin to command register
      - 424
+     - |flat_cmd_pin_to_reg|
    * - sum
      - 874
+     - |flat_cmd_slack|, worst path slack
 
 The lane ports take the lane cluster's 360 ps output delay and 320 ps input
-delay, plus about 40 ps for the top's north strip and port buffer:
+delay, plus the top's north strip and port buffer. On the outputs the strip
+takes about 40 ps. The inputs have a minimum delay of 0 ps from the lane
+cluster, and the top repairs their hold in the strip, where it times them
+against the partitions' registers. Their strip budget is therefore 130 ps,
+for the port buffer and up to three hold buffers of about 29 ps each at the
+slow corner. The 90 ps were moved from the inside of the partition, which
+takes about 210 ps of its 424:
 
 .. list-table::
    :header-rows: 1
@@ -154,21 +188,49 @@ delay, plus about 40 ps for the top's north strip and port buffer:
    * - segment
      - outputs (ps)
      - inputs (ps)
+     - outputs measured (ps), |flat_run|
+     - inputs measured (ps), |flat_run|
    * - outside the block
      - 360
      - 320
+     -
+     -
    * - north strip and top port buffer
      - 40
-     - 40
+     - 130
+     - |flat_lane_out_strip|
+     - |flat_lane_in_strip|
    * - inside the partition
      - 474
-     - 514
+     - 424
+     - |flat_lane_out_inside|
+     - |flat_lane_in_inside|
    * - sum
      - 874
      - 874
+     - |flat_lane_out_slack|, worst path slack
+     - |flat_lane_in_slack|, worst path slack
 
 The ring links run on ``ring_clk`` (10 ns) and take 2000 ps on each side of
-every partition ring port.
+every partition ring port. Between two nodes, the outside of the sending
+node's port is the hop and the receiving node's share, and the outside of
+the receiving node's port is the sending node's share and the hop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - budget (ps)
+     - measured (ps), |flat_run|
+   * - link outside a partition ring port
+     - 2000
+     - |flat_ring_outside|
+   * - inside the partition, rest of the cycle
+     - 7970
+     - |flat_ring_inside|
+   * - sum
+     - 9970
+     - |flat_ring_slack|, worst path slack
 
 Partition port budgets
 ----------------------
@@ -217,8 +279,8 @@ Every partition port has one.
      - 360 + 40
    * - ``lane_result``, ``lane_byte_en``
      - input
-     - 360
-     - 320 + 40
+     - 450
+     - 320 + 130
    * - ``ring_rx_data``, ``ring_rx_strobe``, ``ring_rst``,
        ``ring_core_rst``
      - input, on ``ring_clk``
@@ -249,5 +311,53 @@ context is the 5 um hop between an inner partition and the spine, in both
 directions. As a first budget every segment has a minimum delay of 0 ps, so
 every partition port has a minimum input and output delay of 0 ps. Room for
 hold buffers is reserved in the spine's side columns, where the spine input
-and output registers sit. Flat extracted timing at the fast corner in all
-four contexts checks these budgets.
+and output registers sit, and in the north strip on the lane inputs. Flat
+extracted timing at the fast corner in all four contexts checks these
+budgets.
+
+A hold segment is a delay. One that ends at a register ends at the
+register's data pin, and the register's hold time and clock arrival are
+judged with the path slack, which must not be negative. A segment that
+took in the hold time would read as a negative delay on a hop of a few
+picoseconds into a register with a hold time of about 7 ps, although the
+path meets hold. The table gives, for each group, the segment that ends at
+the capturing register or port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - last segment
+     - minimum (ps)
+     - measured (ps), |flat_run|
+     - worst path slack (ps)
+   * - forward data and switches
+     - channel hop and spine pin to spine input register
+     - 0
+     - |flat_hold_fwd|
+     - |flat_hold_fwd_slack|
+   * - return data
+     - partition pin to return register
+     - 0
+     - |flat_hold_ret|
+     - |flat_hold_ret_slack|
+   * - command and core reset
+     - partition pin to command register
+     - 0
+     - |flat_hold_cmd|
+     - |flat_hold_cmd_slack|
+   * - lane outputs
+     - north strip and top port buffer
+     - 0
+     - |flat_hold_lane_out|
+     - |flat_hold_lane_out_slack|
+   * - lane inputs
+     - inside the partition
+     - 0
+     - |flat_hold_lane_in|
+     - |flat_hold_lane_in_slack|
+   * - ring
+     - inside the partition, rest of the cycle
+     - 0
+     - |flat_hold_ring|
+     - |flat_hold_ring_slack|

@@ -603,6 +603,58 @@ registers to the arrival of that partition's registers.
 
 ``ring_clk`` has its own small tree and is asynchronous to ``clk``.
 
+Ring clock balance across levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level is signed off against port budgets that are referred to the mean
+clock arrival of its own registers. On a path from one level to the other,
+a difference between the two levels' mean arrivals moves that reference,
+and the timing of the paths that cross sets how large the difference may
+be. For ``ring_clk`` these paths are the ring links, each from one ring
+register to the next with no logic between:
+
+.. list-table::
+   :header-rows: 1
+
+   * - link
+     - launch
+     - capture
+   * - ring entry
+     - the spine's ring input register
+     - node of ``u_partition0``
+   * - node to node
+     - node of partition p
+     - node of partition p+1, for p = 0 to 2
+   * - ring exit
+     - node of ``u_partition3``
+     - the spine's ring output register
+   * - ring resets
+     - ``ring_rst_q`` and ``ring_core_rst_q`` in the spine
+     - every partition's node
+
+A link has one ``ring_clk`` cycle of 10,000 ps less 30 ps of setup
+uncertainty. The bus plan gives the outside of every partition ring port at
+most 2000 ps (Bus plan, section Setup budgets), so a link takes at most
+4000 ps from its launch clock pin, setup time included. For setup the
+capture registers may therefore clock up to 10,000 - 30 - 4000 = 5970 ps
+before the launch registers.
+
+For hold every segment has a minimum delay of 0 ps (Bus plan, section Hold
+budgets), and both levels' minimum port delays are 0 ps from their own mean
+arrival. The launching
+level's sign-off holds the data at its pin until its mean arrival plus the
+10 ps hold uncertainty, and the capturing level's sign-off is valid for data
+that changes no earlier than its own mean arrival. The capture registers may
+therefore clock at most 10 ps after the launch registers.
+
+The rule is that on every link the capturing registers' ``ring_clk``
+arrival, less the launching registers', lies between -5970 ps and +10 ps at
+the slow corner. A partition's registers are taken at its ``ring_clk`` pin
+arrival plus its own insertion delay, and the spine's at the mean of its
+``ring_clk`` registers. Hold sets the limit that matters: no node may clock
+more than 10 ps after the node or spine register that feeds it, while any
+node may clock earlier by far more than a tree can skew.
+
 Power
 -----
 

@@ -245,11 +245,23 @@ if {$design eq "vrf_top"} {
     }
   }
 
-  # clock balance at the slow corner, within one clock buffer step (25 ps)
-  # of the top's trunk
+  # clock balance at the slow corner: clk within one clock buffer step
+  # (25 ps) of the top's trunk, and ring_clk by the ring links' timing as the
+  # Egilsay-VRF specification derives it in section Ring clock balance across
+  # levels. A link's capture registers may clock at most the hold
+  # uncertainty after its launch registers, and at most the ring cycle less
+  # both outside budgets and the setup uncertainty before them.
+  set ring_hold_limit_ps 10.0
+  set ring_setup_limit_ps 5970.0
+  set ring_links {
+    spine u_partition0 u_partition0 u_partition1 u_partition1 u_partition2
+    u_partition2 u_partition3 u_partition3 spine
+    spine u_partition1 spine u_partition2 spine u_partition3
+  }
   run_check clocks {
     set limit 25.0
     record "clocks limit_ps $limit (one clock buffer step)"
+    record "clocks ring_clk_hold_limit_ps $ring_hold_limit_ps ring_clk_setup_limit_ps $ring_setup_limit_ps"
     set spef [expr {[info exists ::env(TOP_SPEF)] ? $::env(TOP_SPEF) : ""}]
     if {$spef ne "" && [file isfile $spef]} {
       read_spef $spef
@@ -324,6 +336,7 @@ if {$design eq "vrf_top"} {
       }
       set arrivals {}
       set worst 0.0
+      set registers_at [dict create spine $spine]
       foreach inst $partitions {
         set name [$inst getName]
         set arrival [pin_arrival $name/$clock $clock]
@@ -333,11 +346,12 @@ if {$design eq "vrf_top"} {
           continue
         }
         set registers [expr {$arrival + $latency}]
+        dict set registers_at $name $registers
         set difference [expr {$registers - $spine}]
         record [format "clocks pin %s %s arrival_ps %.1f registers_ps %.1f minus_spine_ps %.1f" $clock $name \
           $arrival $registers $difference]
         if {abs($difference) > abs($worst)} { set worst $difference }
-        if {abs($difference) > $limit} {
+        if {$clock eq "clk" && abs($difference) > $limit} {
           fail clocks [format "%s registers of %s are %.1f ps from the spine's mean, more than %.0f" $clock $name $difference $limit]
         }
       }
@@ -349,8 +363,27 @@ if {$design eq "vrf_top"} {
       record [format "clocks clock %s spine_mean_ps %.1f partition_latency_ps %s pin_spread_ps %.1f worst_cross_level_ps %s" \
         $clock $spine [expr {$latency eq "" ? "unknown" : $latency}] $spread \
         [expr {$latency eq "" ? "unknown" : [format %.1f $worst]}]]
-      if {$spread > $limit} {
+      if {$clock eq "clk" && $spread > $limit} {
         fail clocks [format "%s arrives %.1f ps apart across the partition pins, more than %.0f" $clock $spread $limit]
+      }
+
+      # ring links, launch to capture
+      if {$clock eq "ring_clk"} {
+        if {[dict size $registers_at] != 5} {
+          fail clocks "ring_clk links not judged, the partition registers' arrival is unknown"
+          continue
+        }
+        foreach {launch capture} $ring_links {
+          set skew [expr {[dict get $registers_at $capture] - [dict get $registers_at $launch]}]
+          record [format "clocks link ring_clk %s %s capture_minus_launch_ps %.1f" $launch $capture $skew]
+          if {$skew > $ring_hold_limit_ps} {
+            fail clocks [format "ring_clk link %s to %s captures %.1f ps after launch, more than %.0f (hold)" \
+              $launch $capture $skew $ring_hold_limit_ps]
+          } elseif {-$skew > $ring_setup_limit_ps} {
+            fail clocks [format "ring_clk link %s to %s captures %.1f ps before launch, more than %.0f (setup)" \
+              $launch $capture [expr {-$skew}] $ring_setup_limit_ps]
+          }
+        }
       }
     }
   }
