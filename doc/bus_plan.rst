@@ -309,7 +309,11 @@ Hold budgets
 Hold is checked at the fast corner with 10 ps uncertainty. The shortest
 context is the 5 um hop between an inner partition and the spine, in both
 directions. As a first budget every segment has a minimum delay of 0 ps, so
-every partition port has a minimum input and output delay of 0 ps. Room for
+every partition port has a minimum input and output delay of 0 ps. The one
+exception is the ring: a partition holds its ``ring_tx`` outputs 60 ps past
+its own mean ``ring_clk`` arrival, so that the two levels' ``ring_clk``
+trees may differ by up to 70 ps on a ring link (Egilsay-VRF
+specification, section Ring clock balance across levels). Room for
 hold buffers is reserved in the spine's side columns, where the spine input
 and output registers sit, and in the north strip on the lane inputs. Flat
 extracted timing at the fast corner in all four contexts checks these

@@ -639,21 +639,28 @@ most 2000 ps (Bus plan, section Setup budgets), so a link takes at most
 capture registers may therefore clock up to 10,000 - 30 - 4000 = 5970 ps
 before the launch registers.
 
-For hold every segment has a minimum delay of 0 ps (Bus plan, section Hold
-budgets), and both levels' minimum port delays are 0 ps from their own mean
-arrival. The launching
-level's sign-off holds the data at its pin until its mean arrival plus the
-10 ps hold uncertainty, and the capturing level's sign-off is valid for data
-that changes no earlier than its own mean arrival. The capture registers may
-therefore clock at most 10 ps after the launch registers.
+For hold, a ring link runs from one ring register straight into the next,
+with only the two partitions' port buffers and the strip between them. A
+partition therefore holds its ``ring_tx`` outputs at least 60 ps past its
+own mean ``ring_clk`` arrival, while its ``ring_rx`` inputs, like every
+other input, assume a minimum delay of 0 ps from its own mean (Bus plan,
+section Hold budgets). The launching level's sign-off holds the data until
+its mean arrival plus 60 ps and the 10 ps hold uncertainty, and the
+capturing level's sign-off is valid for data that changes no earlier than
+its own mean arrival. The capture registers may therefore clock at most
+60 + 10 = 70 ps after the launch registers on a ring data link. The ring
+resets leave the spine with no such hold budget, so there the capture
+registers may clock at most 10 ps after the launch registers. At the ring's
+entry and exit the spine's side is timed at the top against the
+partition's timing view.
 
 The rule is that on every link the capturing registers' ``ring_clk``
-arrival, less the launching registers', lies between -5970 ps and +10 ps at
-the slow corner. A partition's registers are taken at its ``ring_clk`` pin
-arrival plus its own insertion delay, and the spine's at the mean of its
-``ring_clk`` registers. Hold sets the limit that matters: no node may clock
-more than 10 ps after the node or spine register that feeds it, while any
-node may clock earlier by far more than a tree can skew.
+arrival, less the launching registers', lies between -5970 ps and +70 ps at
+the slow corner (+10 ps on the ring resets). A partition's registers are
+taken at its ``ring_clk`` pin arrival plus its own insertion delay, and the
+spine's at the mean of its ``ring_clk`` registers. The ring's setup budget
+is not affected by the hold budgets, since the link's 4000 ps already
+covers the partitions' ports.
 
 Power
 -----

@@ -248,20 +248,20 @@ if {$design eq "vrf_top"} {
   # clock balance at the slow corner: clk within one clock buffer step
   # (25 ps) of the top's trunk, and ring_clk by the ring links' timing as the
   # Egilsay-VRF specification derives it in section Ring clock balance across
-  # levels. A link's capture registers may clock at most the hold
-  # uncertainty after its launch registers, and at most the ring cycle less
-  # both outside budgets and the setup uncertainty before them.
-  set ring_hold_limit_ps 10.0
+  # levels. A link's capture registers may clock at most its hold budgets and
+  # the hold uncertainty after its launch registers (70 ps on the data links,
+  # 10 ps on the ring resets), and at most the ring cycle less both outside
+  # budgets and the setup uncertainty before them.
   set ring_setup_limit_ps 5970.0
   set ring_links {
-    spine u_partition0 u_partition0 u_partition1 u_partition1 u_partition2
-    u_partition2 u_partition3 u_partition3 spine
-    spine u_partition1 spine u_partition2 spine u_partition3
+    spine u_partition0 70.0 u_partition0 u_partition1 70.0 u_partition1 u_partition2 70.0
+    u_partition2 u_partition3 70.0 u_partition3 spine 70.0
+    spine u_partition0 10.0 spine u_partition1 10.0 spine u_partition2 10.0 spine u_partition3 10.0
   }
   run_check clocks {
     set limit 25.0
     record "clocks limit_ps $limit (one clock buffer step)"
-    record "clocks ring_clk_hold_limit_ps $ring_hold_limit_ps ring_clk_setup_limit_ps $ring_setup_limit_ps"
+    record "clocks ring_clk_hold_limits_ps 70/10 ring_clk_setup_limit_ps $ring_setup_limit_ps"
     set spef [expr {[info exists ::env(TOP_SPEF)] ? $::env(TOP_SPEF) : ""}]
     if {$spef ne "" && [file isfile $spef]} {
       read_spef $spef
@@ -373,12 +373,12 @@ if {$design eq "vrf_top"} {
           fail clocks "ring_clk links not judged, the partition registers' arrival is unknown"
           continue
         }
-        foreach {launch capture} $ring_links {
+        foreach {launch capture hold_limit} $ring_links {
           set skew [expr {[dict get $registers_at $capture] - [dict get $registers_at $launch]}]
           record [format "clocks link ring_clk %s %s capture_minus_launch_ps %.1f" $launch $capture $skew]
-          if {$skew > $ring_hold_limit_ps} {
+          if {$skew > $hold_limit} {
             fail clocks [format "ring_clk link %s to %s captures %.1f ps after launch, more than %.0f (hold)" \
-              $launch $capture $skew $ring_hold_limit_ps]
+              $launch $capture $skew $hold_limit]
           } elseif {-$skew > $ring_setup_limit_ps} {
             fail clocks [format "ring_clk link %s to %s captures %.1f ps before launch, more than %.0f (setup)" \
               $launch $capture [expr {-$skew}] $ring_setup_limit_ps]

@@ -49,13 +49,18 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $repair_max_utilization
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $repair_max_utilization
 set_case_analysis 0 [get_ports scan_en]
-
-# the timing repairs left 7 partition pins over the slew limit on these
-# estimates, and routed wire added up to 17 ps to them (run 10)
-repair_design -max_utilization $repair_max_utilization -slew_margin $route_slew_margin_pct -cap_margin $route_slew_margin_pct
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair_timing.rpt
+
+# The timing repairs and their legalization left partition pins over the
+# slew limit on the new routes (up to 276 ps), and routed wire added up to
+# 17 ps more (run 10), so slew is repaired once more on the final routes.
+estimate_parasitics -global_routing
+repair_design -max_utilization $repair_max_utilization -slew_margin $route_slew_margin_pct -cap_margin $route_slew_margin_pct
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair_slew.rpt
 
 check_placement -verbose
 estimate_parasitics -global_routing

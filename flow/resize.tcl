@@ -49,6 +49,9 @@ foreach port [$block getBTerms] {
   set in_buffer [[lindex [[$port getNet] getITerms] 0] getInst]
   set out_buffer [[[$block findBTerm "thru_${bus}_out$bit"] getNet] getFirstOutput]
   set out_buffer [$out_buffer getInst]
+  # the input buffer drives the half of the crossing up to the repeater,
+  # on which a BUFx2 took 16 ps more than a BUFx3 (run 11)
+  $in_buffer swapMaster $repeater_master
   set middle [[$in_buffer findITerm Y] getNet]
   if {[[$out_buffer findITerm A] getNet] ne $middle} {
     error "feedthrough $bus$bit is not a plain input and output buffer pair"

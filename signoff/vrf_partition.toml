@@ -141,17 +141,18 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "lane_result*"
-input_ns = [0.0, 0.36]
+input_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
 [[timing.port]]
 name = "lane_byte_en*"
-input_ns = [0.0, 0.36]
+input_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
-# register ring and the ring-domain resets
+# register ring and the ring-domain resets; the ring outputs are held 60 ps,
+# since a ring link runs from one ring node straight to the next
 [[timing.port]]
 name = "ring_rx_*"
 input_ns = [0.0, 2.0]
@@ -172,7 +173,7 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "ring_tx_*"
-output_ns = [0.0, 2.0]
+output_ns = [-0.06, 2.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 

@@ -40,7 +40,7 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
 
-# hold budgets are 0 everywhere: the shortest context is the 5 um hop from an
+# hold budgets are 0 outside the ring links: the shortest context is the 5 um hop from an
 # inner partition to the spine, whose wire delay is only a few ps
 
 # command and core reset, from the spine's issue register through the south strip
@@ -73,16 +73,22 @@ set_output_delay {*}$core_clock -min 0 [get_ports {thru_ret_data_out[*]}]
 set lane_outputs [get_ports {lane_opa[*] lane_opb[*]}]
 set_output_delay {*}$core_clock -max 400 $lane_outputs
 set_output_delay {*}$core_clock -min 0 $lane_outputs
+# the north strip's share includes room for the top's hold buffers
 set lane_inputs [get_ports {lane_result[*] lane_byte_en[*]}]
-set_input_delay {*}$core_clock -max 360 $lane_inputs
+set_input_delay {*}$core_clock -max 450 $lane_inputs
 set_input_delay {*}$core_clock -min 0 $lane_inputs
 
 # register ring and the ring-domain resets
+# A ring link runs from one partition's ring outputs straight into the next
+# one's ring inputs. The outputs are held 60 ps past the mean arrival while
+# the inputs assume 0, so the two levels' ring_clk trees may differ by up to
+# 70 ps on a link (Egilsay-VRF specification, section Ring clock balance
+# across levels).
 set ring_inputs [get_ports {ring_rx_* ring_rst ring_core_rst}]
 set_input_delay {*}$ring_clock -max 2000 $ring_inputs
 set_input_delay {*}$ring_clock -min 0 $ring_inputs
 set_output_delay {*}$ring_clock -max 2000 [get_ports {ring_tx_*}]
-set_output_delay {*}$ring_clock -min 0 [get_ports {ring_tx_*}]
+set_output_delay {*}$ring_clock -min -60 [get_ports {ring_tx_*}]
 
 # scan ports, chain 0 on clk and chain 1 on ring_clk, with the command and
 # ring budgets of the south strip
