@@ -234,3 +234,4 @@ include mk/flat.mk
 include mk/targets.mk
 include mk/pin_order.mk
 include mk/proof.mk
+include mk/pictures.mk
