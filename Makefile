@@ -22,7 +22,7 @@ VERSIONS := $(BUILD)/tool_versions.txt
 PARTITION_VIEWS := $(BUILD)/vrf_partition/views
 
 .PHONY: all place-partition place-top final-partition final-top signoff own-checks power-sources ci-flow clean-partition clean-top FORCE
-all: final-partition final-top
+all: final-partition final-top handoff
 
 # a stamp holds the hash of what a stage reads, and is rewritten only when
 # that hash changes, so stages follow content rather than file dates
@@ -235,3 +235,4 @@ include mk/targets.mk
 include mk/pin_order.mk
 include mk/proof.mk
 include mk/pictures.mk
+include mk/handoff.mk

@@ -544,7 +544,9 @@ area (run 01) has partitions of 112.632 x 129.984 um and a die of
 
 The keep-out takes no cells and no routing on M1 to M6. With the figures
 above it spans about x 275 to 299 and y 82 to 112, inside the spine, and
-leaves a column about 13 um wide on each side of it.
+leaves a column about 13 um wide on each side of it. On the frozen outline
+(section RTL freeze) it spans x 252.288 to 276.288 and y 81.960 to
+111.960.
 
 The partition layout follows the data flow. The eight bank macros sit
 toward the north edge, near the lane pins. The two pattern macros

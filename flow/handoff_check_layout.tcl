@@ -1,0 +1,61 @@
+read_db $::env(HANDOFF_TOP_ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  global dbu
+  return [format %.4f [expr {double($value) / $dbu}]]
+}
+
+proc box_um {box} {
+  return "[um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]"
+}
+
+set handle [open $::env(HANDOFF_FIGURES) w]
+puts $handle "die [box_um [$block getDieArea]]"
+
+# pins as the database holds them, supply pins included
+foreach bterm [$block getBTerms] {
+  set kind [expr {[$bterm getSigType] in {POWER GROUND} ? "supply" : "pin"}]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      puts $handle "$kind [$bterm getName] [[$box getTechLayer] getName] [box_um $box]"
+    }
+  }
+}
+
+# supply straps on the top two layers
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] in {M8 M9}} {
+        puts $handle "strap $net_name [[$wire getTechLayer] getName] [box_um $wire]"
+      }
+    }
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    puts $handle "block [$inst getName] [[$inst getMaster] getName] [$inst getOrient] [box_um [$inst getBBox]]"
+  }
+}
+
+# cells over the keep-out; the check counts its wires in the GDS
+set blockages [$block getBlockages]
+if {[llength $blockages] != 1} {
+  error "expected one placement blockage, found [llength $blockages]"
+}
+set keepout [[lindex $blockages 0] getBBox]
+puts $handle "keepout [box_um $keepout]"
+set cells 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box xMax] > [$keepout xMin] && [$box xMin] < [$keepout xMax] &&
+      [$box yMax] > [$keepout yMin] && [$box yMin] < [$keepout yMax]} {
+    incr cells
+  }
+}
+puts $handle "keepout_instances $cells"
+puts $handle "complete"
+close $handle

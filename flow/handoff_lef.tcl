@@ -1,0 +1,116 @@
+read_db $::env(HANDOFF_TOP_ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set design [$block getName]
+
+proc um {value} {
+  global dbu
+  set text [format %.4f [expr {double($value) / $dbu}]]
+  regsub {\.?0+$} $text "" text
+  return $text
+}
+
+proc rect {box} {
+  return "RECT [um [lindex $box 0]] [um [lindex $box 1]] [um [lindex $box 2]] [um [lindex $box 3]] ;"
+}
+
+set die [$block getDieArea]
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+
+# sensor keep-out: the one placement blockage, with the same box blocked on M1 to M6
+set blockages [$block getBlockages]
+if {[llength $blockages] != 1} {
+  error "expected one placement blockage for the sensor keep-out, found [llength $blockages]"
+}
+set keepout_bbox [[lindex $blockages 0] getBBox]
+set keepout [list [$keepout_bbox xMin] [$keepout_bbox yMin] [$keepout_bbox xMax] [$keepout_bbox yMax]]
+set open_layers {M1 M2 M3 M4 M5 M6}
+set blocked {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $keepout} {
+    lappend blocked [[$box getTechLayer] getName]
+  }
+}
+if {[lsort $blocked] ne $open_layers} {
+  error "the keep-out is blocked on [lsort $blocked], not on $open_layers"
+}
+lassign $die_box x0 y0 x1 y1
+lassign $keepout kx0 ky0 kx1 ky1
+set around_keepout [list \
+  [list $x0 $y0 $x1 $ky0] [list $x0 $ky1 $x1 $y1] \
+  [list $x0 $ky0 $kx0 $ky1] [list $kx1 $ky0 $x1 $ky1]]
+
+set handle [open $::env(HANDOFF_OUT) w]
+puts $handle "VERSION 5.8 ;"
+puts $handle "BUSBITCHARS \"\[\]\" ;"
+puts $handle "DIVIDERCHAR \"/\" ;"
+puts $handle "UNITS\n  DATABASE MICRONS $dbu ;\nEND UNITS\n"
+puts $handle "MACRO $design"
+puts $handle "  CLASS BLOCK ;"
+puts $handle "  FOREIGN $design 0 0 ;"
+puts $handle "  ORIGIN 0 0 ;"
+puts $handle "  SIZE [um [$die dx]] BY [um [$die dy]] ;"
+
+# signal pins as placed
+foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+  set use [$bterm getSigType]
+  if {$use in {POWER GROUND}} {
+    continue
+  }
+  puts $handle "  PIN [$bterm getName]"
+  puts $handle "    DIRECTION [$bterm getIoType] ;"
+  puts $handle "    USE $use ;"
+  foreach bpin [$bterm getBPins] {
+    puts $handle "    PORT"
+    foreach box [$bpin getBoxes] {
+      puts $handle "      LAYER [[$box getTechLayer] getName] ;"
+      puts $handle "        [rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]"
+    }
+    puts $handle "    END"
+  }
+  puts $handle "  END [$bterm getName]"
+}
+
+# supply pins: the straps on M8 and M9
+foreach net_name {VDD VSS} use {POWER GROUND} {
+  set net [$block findNet $net_name]
+  puts $handle "  PIN $net_name"
+  puts $handle "    DIRECTION INOUT ;"
+  puts $handle "    USE $use ;"
+  puts $handle "    PORT"
+  foreach layer {M8 M9} {
+    puts $handle "      LAYER $layer ;"
+    set straps 0
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer} {
+          continue
+        }
+        puts $handle "        [rect [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]]"
+        incr straps
+      }
+    }
+    if {$straps == 0} {
+      error "$net_name has no strap on $layer"
+    }
+  }
+  puts $handle "    END"
+  puts $handle "  END $net_name"
+}
+
+# M1 to M6 blocked except over the keep-out, where the chip places its
+# sensor; M7 carries the top's signals over the keep-out, so it is blocked whole
+puts $handle "  OBS"
+foreach layer $open_layers {
+  puts $handle "    LAYER $layer ;"
+  foreach box $around_keepout {
+    puts $handle "      [rect $box]"
+  }
+}
+puts $handle "    LAYER M7 ;"
+puts $handle "      [rect $die_box]"
+puts $handle "  END"
+puts $handle "END $design\n"
+puts $handle "END LIBRARY"
+close $handle
