@@ -1,18 +1,6 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings/platform.tcl
-
-proc input_file {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts stderr "error: $name is not set"
-    exit 1
-  }
-  set path $::env($name)
-  if {![file isfile $path] || [file size $path] == 0} {
-    puts stderr "error: $name: $path is missing or empty"
-    exit 1
-  }
-  return $path
-}
+source $flow_dir/input_file.tcl
 
 set corner $::env(HANDOFF_CORNER)
 if {$corner ni {SS TT FF}} {
