@@ -36,3 +36,10 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 11,2026-12-26,vrf_top,final,19.9,0.0,-1.1,,0,,routed and extracted; partitions by their views
 11,2026-12-26,flat,final,-15.8,-15.8,1.9,,,,flat OpenSTA timing, worst of the four contexts; 12 segment budgets missed
 11,2026-12-26,vrf_top,signoff,19.9,0.0,-0.75,,0,2323.5,SIGNOFF OPEN: 25 passed; open: slack clocks electrical levels
+15,2026-12-26,vrf_partition,9_cts,3.2,0.0,8.6,,,,clean clone of e8c063e; port registers off the far-leaf level; 13 far leaf buffers
+15,2026-12-26,vrf_partition,10_grt,-28.8,-372.0,6.0,0,,,last slew repair before the final legalization left 276.6 ps; feedthrough input BUFx2 at 131.7 ps slew; stopped in detailed routing
+16,2026-12-26,vrf_partition,9_cts,3.2,0.0,8.8,,,,clean clone of 5e21e98; feedthrough input buffers BUFx4; 2272 hold buffers
+16,2026-12-26,vrf_partition,10_grt,-5.2,-10.8,4.3,0,,,last slew repair on the final routes: 100 buffers in 54 nets; no slew violation left on the estimates
+16,2026-12-26,vrf_partition,final,-7.2,-92.8,3.6,,0,,routed and extracted (flow report); forward register to pin 167 ps of 160
+16,2026-12-26,vrf_top,9_cts,23.2,0.0,13.5,,,,trunk repeaters 40 um apart; one target: side columns 466.3/456.0 ps, partitions 461.3/459.7 ps, port registers 463.7 ps, all 461.1 ps (placement estimates)
+16,2026-12-26,vrf_top,10_grt,14.4,0.0,12.0,0,,,93 hold buffers at global routing (500 in run 11); no slew violation left on the estimates
