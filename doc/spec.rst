@@ -470,7 +470,11 @@ OpenROAD scripts, because the stock scan replacement crashes on ASAP7.
 
 Every register group with an enable is clocked through ``vrf_clock_gate``,
 which wraps the kit's ``ICGx2_ASAP7_75t_R``. Its SE pin takes ``scan_en``,
-so every gated clock runs during shift. A gated group that has a reset value
+so every gated clock runs during shift. In ``func`` mode ``scan_en`` is held
+low, so no scan flip-flop samples its SI pin, and the scan inputs' setup is
+not timed there; ``make scan-enable-proof`` shows on the final netlists
+that ``scan_en`` reaches every SE pin and that each scan input reaches only
+SI pins. A gated group that has a reset value
 takes the synchronous reset into its gate enable, so the reset acts while
 the group's own enable is low. Small control registers of a few bits use a
 plain enable instead.

@@ -58,6 +58,8 @@ global_route -end_incremental -allow_congestion -congestion_report_file $report_
 # 17 ps more (run 10), so slew is repaired once more on the final routes.
 estimate_parasitics -global_routing
 repair_design -max_utilization $repair_max_utilization -slew_margin $route_slew_margin_pct -cap_margin $route_slew_margin_pct
+# the slew buffers cost the forward ports up to 7 ps after routing (run 16)
+repair_timing -setup -skip_buffer_removal -setup_margin $cts_setup_margin_pct -max_utilization $repair_max_utilization
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair_slew.rpt

@@ -58,6 +58,16 @@ from = ["u_spine.core_rst_q_reg", "u_spine.ring_rst_q_reg"]
 modes = ["func"]
 reason = "the registered core reset into the ring domain and the registered ring reset into the core, each through its own two-stage vrf_sync"
 
+# scan inputs in func (Egilsay-VRF specification, section Scan and clock
+# gating): scan_en is held low, so no scan flip-flop samples SI, and the
+# func SDC does not time their setup; make scan-enable-proof shows that
+# scan_en reaches every SE pin and that each scan input reaches only SI pins
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan inputs are not sampled in func, where scan_en is held low and every scan flip-flop selects D; shift mode times them against their clocks"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

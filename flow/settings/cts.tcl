@@ -3,8 +3,10 @@ set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size 20
 set cts_cluster_diameter 40
-# clock sinks farther than this from their driver get a leaf buffer
-set leaf_reach 30.0
+# Clock sinks farther than this from their driver get a leaf buffer. At
+# 30 um a leaf of 18 registers in two groups 23 um apart gave 103 ps of
+# clock slew at TT (run 16).
+set leaf_reach 20.0
 # top clock trunk repeater spacing, um
 set trunk_spacing 40.0
 # sram clock pins stay off the tree builder, which would put them on a
