@@ -9,7 +9,7 @@ export QT_QPA_PLATFORM := offscreen
 
 BUILD := build
 RTL_DIR ?= rtl
-STAGE_TIMEOUT ?= 3600
+STAGE_TIMEOUT ?= 5400
 
 OPENROAD := openroad -exit -no_init -threads 8
 YOSYS := yosys
@@ -111,14 +111,14 @@ $(eval $(call stage,partition,vrf_partition,8_detail_place,$(P)/7_resize.odb,flo
 $(eval $(call stage,partition,vrf_partition,9_cts,$(P)/8_detail_place.odb,flow/cts.tcl,cts,$(LATE_SETTINGS)))
 $(eval $(call stage,partition,vrf_partition,10_grt,$(P)/9_cts.odb,flow/global_route.tcl,global-route,$(LATE_SETTINGS)))
 $(eval $(call stage,partition,vrf_partition,11_route,$(P)/10_grt.odb,flow/detail_route.tcl,detail-route,$(LATE_SETTINGS)))
-$(eval $(call stage,partition,vrf_partition,12_fill,$(P)/11_route.odb,flow/fill.tcl,fill,$(LATE_SETTINGS)))
-$(eval $(call stage,partition,vrf_partition,final,$(P)/12_fill.odb,flow/final.tcl,final-odb,$(LATE_SETTINGS)))
-# an ECO round on the routed database (make eco-partition): repair with
-# extracted parasitics, then only the nets that it touches are routed again.
-# It does not feed the final stage: on run 10 it left one port net unrouted
-# and a scan path 12 ps short of hold.
+# the ECO round on the routed partition: its own extraction, repair of slew,
+# setup and hold on it with the changed nets estimated, a new route of the
+# nets that changed, and an extraction that fails on any net without wire
 $(eval $(call stage,partition,vrf_partition,12_extract,$(P)/11_route.odb,flow/extract.tcl,extract,$(LATE_SETTINGS)))
 $(eval $(call stage,partition,vrf_partition,13_eco,$(P)/12_extract.odb,flow/eco.tcl,eco,$(LATE_SETTINGS)))
+$(eval $(call stage,partition,vrf_partition,14_eco_extract,$(P)/13_eco.odb,flow/extract.tcl,eco-extract,$(LATE_SETTINGS)))
+$(eval $(call stage,partition,vrf_partition,15_fill,$(P)/14_eco_extract.odb,flow/fill.tcl,fill,$(LATE_SETTINGS)))
+$(eval $(call stage,partition,vrf_partition,final,$(P)/15_fill.odb,flow/final.tcl,final-odb,$(LATE_SETTINGS)))
 $(eval $(call gds,partition,vrf_partition,$(KIT_GDS)))
 
 # top, with the partition read as a block from its routed views
@@ -136,6 +136,7 @@ $(eval $(call stage,top,vrf_top,10_grt,$(T)/9_cts.odb,flow/global_route.tcl,glob
 $(eval $(call stage,top,vrf_top,11_route,$(T)/10_grt.odb,flow/detail_route.tcl,detail-route,$(LATE_SETTINGS)))
 $(eval $(call stage,top,vrf_top,12_fill,$(T)/11_route.odb,flow/fill.tcl,fill,$(LATE_SETTINGS)))
 $(eval $(call stage,top,vrf_top,final,$(T)/12_fill.odb,flow/final.tcl,final-odb,$(LATE_SETTINGS)))
+# the same ECO round on the routed top, outside its final chain
 $(eval $(call stage,top,vrf_top,12_extract,$(T)/11_route.odb,flow/extract.tcl,extract,$(LATE_SETTINGS)))
 $(eval $(call stage,top,vrf_top,13_eco,$(T)/12_extract.odb,flow/eco.tcl,eco,$(LATE_SETTINGS)))
 $(eval $(call gds,top,vrf_top,$(KIT_GDS) $(P)/final.gds,$(P)/views/vrf_partition.lef))

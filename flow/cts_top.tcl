@@ -24,6 +24,56 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The placement stage put the spine registers that face an inner partition
+# pin beside it, but the repeaters between them stayed in the spine, which
+# doubled the return buses' wire (197.7 ps against 170 in flat timing, run
+# 16). Such a chain, one load at each step besides the scan chain, now goes
+# beside its register.
+proc pin_chain {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  if {[$iterm isInputSignal]} {
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} { return {} }
+      set inst [$driver getInst]
+      if {[[$inst getMaster] getName] eq "vrf_partition"} { return $chain }
+      if {![is_repeater $inst]} { return {} }
+      lappend chain $inst
+      set net [[$inst findITerm A] getNet]
+    }
+    return {}
+  }
+  while {$net ne "NULL"} {
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SI"} { lappend loads [$load getInst] }
+    }
+    if {[llength $loads] != 1} { return {} }
+    set inst [lindex $loads 0]
+    if {[[$inst getMaster] getName] eq "vrf_partition"} { return $chain }
+    if {![is_repeater $inst]} { return {} }
+    lappend chain $inst
+    set net [[$inst findITerm Y] getNet]
+  }
+  return {}
+}
+
+set chained 0
+foreach inst [$block getInsts] {
+  if {![string match u_spine.spine_* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} { continue }
+  foreach name {D QN Q} {
+    set iterm [$inst findITerm $name]
+    if {$iterm eq "NULL"} { continue }
+    foreach repeater [pin_chain $iterm] {
+      $repeater setLocation {*}[$inst getLocation]
+      $repeater setPlacementStatus PLACED
+      incr chained
+    }
+  }
+}
+puts "repeaters moved beside their side registers: $chained"
+
 # spine side columns: registers that capture an inner partition's outputs or
 # launch into its inputs through repeaters only. The outer partitions' buses
 # pass the inner ones' feedthroughs, so they count with the inner partition.
