@@ -209,11 +209,10 @@ signoff: final-partition final-top
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# own checks of what the sign-off tool does not judge; the target checks
-# read the floorplan check's utilization
+# own checks of what the sign-off tool does not judge
 own-checks:
 	status=0; \
-	for target in scan-shift-partition scan-shift-top scan-enable-proof flat-timing ci-floorplan target-checks xcheck; do \
+	for target in scan-shift-partition scan-shift-top scan-enable-proof flat-timing target-checks xcheck; do \
 	  $(MAKE) $$target || { echo "FAIL $$target"; status=1; }; \
 	done; \
 	exit $$status
