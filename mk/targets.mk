@@ -18,11 +18,20 @@ TARGETS_OPENROAD := openroad -exit -no_init -threads 2
 
 .PHONY: target-checks
 
-# both sessions and the report check always run, so that every miss is listed
+# both sessions and the report check always run, so that every miss is
+# listed; a build without the floorplan check's report gets it first, for
+# the starting utilization
 target-checks:
 	@mkdir -p $(TARGETS_DIR)
 	@rm -f $(TARGETS_DIR)/partition.txt $(TARGETS_DIR)/top.txt $(TARGETS_DIR)/targets.txt
 	@status=0; \
+	if [ ! -f $(TARGETS_FLOORPLAN_REPORT) ]; then \
+	  mkdir -p $(dir $(TARGETS_FLOORPLAN_REPORT)); \
+	  DESIGN=vrf_partition BUILD_DIR=$(BUILD)/vrf_partition PARTITION_VIEWS=$(PARTITION_VIEWS) \
+	    SDC=flow/sdc/vrf_partition_func.sdc INPUT=$(BUILD)/vrf_partition/4_scan_swap.odb \
+	    OUTPUT=$(TARGETS_FLOORPLAN_REPORT) CHECK_STAGE=floorplan \
+	    timeout $(TARGETS_TIMEOUT) $(TARGETS_OPENROAD) flow/check_floorplan.tcl > $(TARGETS_DIR)/floorplan.log 2>&1 || status=1; \
+	fi; \
 	DESIGN=vrf_partition BUILD_DIR=$(BUILD)/vrf_partition PARTITION_VIEWS=$(PARTITION_VIEWS) \
 	  SDC=flow/sdc/vrf_partition_func.sdc INPUT=$(TARGETS_PARTITION_ODB) OUTPUT=$(TARGETS_DIR)/partition.txt \
 	  timeout $(TARGETS_TIMEOUT) $(TARGETS_OPENROAD) flow/check_targets.tcl > $(TARGETS_DIR)/partition.log 2>&1 || status=1; \
