@@ -43,3 +43,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 16,2026-12-26,vrf_partition,final,-7.2,-92.8,3.6,,0,,routed and extracted (flow report); forward register to pin 167 ps of 160
 16,2026-12-26,vrf_top,9_cts,23.2,0.0,13.5,,,,trunk repeaters 40 um apart; one target: side columns 466.3/456.0 ps, partitions 461.3/459.7 ps, port registers 463.7 ps, all 461.1 ps (placement estimates)
 16,2026-12-26,vrf_top,10_grt,14.4,0.0,12.0,0,,,93 hold buffers at global routing (500 in run 11); no slew violation left on the estimates
+16,2026-12-26,vrf_top,final,63.0,0.0,9.4,,0,,routed and extracted (flow report); partitions by their views
+16,2026-12-26,vrf_partition,signoff,-7.2,-92.8,3.6,,0,2608.7,SIGNOFF FAIL: 24 passed; open: slack (33 forward ports) clocks (slew 103.2 ps at TT) record; port skew and slew met
+16,2026-12-26,vrf_top,signoff,63.2,0.0,9.4,,0,2319.9,SIGNOFF FAIL: 23 passed; open: crossings (scan inputs) levels record; port skew 15.0 ps; hold and slew met
+16,2026-12-26,flat,final,21.9,0.0,3.6,,,,flat OpenSTA timing, worst of the four contexts; 8 segment budgets missed (return data 197.7 of 170)
