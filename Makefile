@@ -202,10 +202,11 @@ ci-flow: $(P)/reports/ci_check.txt
 # check reads its verdict; a whole run takes hours, and the top is run even
 # when the partition fails, so that both lists of misses are current
 SIGNOFF_TIMEOUT ?= 36000
+SIGNOFF_ARGS ?=
 signoff: final-partition final-top
 	status=0; \
-	timeout $(SIGNOFF_TIMEOUT) signoff run signoff/vrf_partition.toml --out $(BUILD)/signoff/vrf_partition || status=1; \
-	timeout $(SIGNOFF_TIMEOUT) signoff run signoff/vrf_top.toml --out $(BUILD)/signoff/vrf_top || status=1; \
+	timeout $(SIGNOFF_TIMEOUT) signoff run signoff/vrf_partition.toml --out $(BUILD)/signoff/vrf_partition $(SIGNOFF_ARGS) || status=1; \
+	timeout $(SIGNOFF_TIMEOUT) signoff run signoff/vrf_top.toml --out $(BUILD)/signoff/vrf_top $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

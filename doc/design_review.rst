@@ -100,8 +100,9 @@ covers it.
      - The macros face each other across a channel of about 10 um that
        holds the pattern register and parity check. The setting wires are
        counted in the M6 track budget.
-     - partition floorplan and global route, M6 congestion in the pattern
-       region recorded in the runs table (planned)
+     - partition global route with 0 overflow since run 10, after the
+       feedthroughs' M6 reserve was set from this budget (runs 10 and 17,
+       runs table)
    * - B2
      - medium
      - The partition's IR run feeds whole M6 pins and the top sees the
@@ -111,7 +112,7 @@ covers it.
      - The partition's drop is computed with sources only where the top's
        M7 straps land, and the M7 power pitch is set from that budget.
      - ``signoff`` ir of ``vrf_partition`` with those sources and of
-       ``vrf_top``, their sum against 3% (planned)
+       ``vrf_top``, and the target checks' sum of both against 3% (run 17)
    * - B3
      - medium
      - On the 5 um hop from an inner partition to the spine, hold slack at
@@ -121,7 +122,8 @@ covers it.
      - Every bus segment has a minimum-delay budget, room for hold buffers
        is reserved in the spine's side columns, and the side columns are
        clocked from the neighbouring partition's trunk branch.
-     - flat extracted timing, hold at FF, in all four contexts (planned)
+     - flat extracted timing, hold at FF, in all four contexts, with the
+       hold segments of the bus plan (``make flat-timing``, run 17)
    * - B4
      - low
      - Partition origins at y = 10 and x = 2 lie off the M4, M5 and M6
@@ -150,7 +152,9 @@ covers it.
        it passes with the partitions drawing nothing.
      - The top's IR run loads each partition with its measured power,
        macros included, and fails if a partition draws none.
-     - ``signoff`` ir of ``vrf_top`` (planned, not built yet)
+     - ``signoff`` ir of ``vrf_top`` with each partition's measured power,
+       and the target checks' partition power item, which fails on a
+       partition that draws none (run 17)
    * - R3
      - medium
      - The parity error's pattern index can be read torn across the clock

@@ -429,29 +429,46 @@ one per corner. At the top the sign-off run of top run 11 meets setup by
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff/``.
+``make handoff`` writes the views into ``build/handoff/`` and checks each
+against its source (``tools/handoff_check.py``).
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
+     - corners and modes
      - contents
    * - ``vrf_top.gds``
-     - full layout, the partitions' layouts merged in
+     -
+     - full layout with the four partitions merged in; the SRAM cells are
+       empty, since the SRAM models have no layout
    * - ``vrf_top.lef``
-     - outline, signal pins as placed, M1 to M7 obstructed except the
-       keep-out on M1 to M6, M8 and M9 supply straps as VDD and VSS pins
+     -
+     - outline, the M5 signal pins as placed, M1 to M7 obstructed except the
+       keep-out on M1 to M6, the M8 and M9 straps as VDD and VSS pins
    * - ``vrf_top_SS.lib``, ``vrf_top_TT.lib``, ``vrf_top_FF.lib``
-     - timing model of the flat extracted design at each corner
-   * - netlists
-     - final gate-level netlists of ``vrf_top`` and ``vrf_partition``
-   * - SPEF
-     - extracted parasitics of both levels at SS, TT and FF
-   * - SDC
-     - constraints of ``vrf_top`` for ``func`` and ``shift``, standalone
+     - SS, TT, FF; ``func``
+     - timing model written from the flat extracted design, one corner per
+       session, without port driver or load and without derates; the SRAM
+       arcs use the typical view at every corner, and the clock tree lies
+       inside the arcs
+   * - ``vrf_top.v``, ``vrf_partition.v``
+     -
+     - final gate-level netlists of both levels
+   * - ``vrf_top_SS.spef`` and the other five SPEF files
+     - SS, TT, FF
+     - extracted parasitics of both levels; the kit has one set of RC rules,
+       so the three corners' files hold the same values, and the partition's
+       file serves each of its four instances
+   * - ``vrf_top_func.sdc``, ``vrf_top_shift.sdc``
+     - ``func``, ``shift``
+     - the flow's constraints read on the routed top and written out in
+       full, with every value and no file sourced
    * - pin orders
+     -
      - ``doc/pin_order/`` (see Pin orders)
    * - bus plan
+     -
      - the Bus plan chapter
 
 Estimates
