@@ -134,11 +134,12 @@ $(eval $(call stage,top,vrf_top,8_detail_place,$(T)/7_resize.odb,flow/detail_pla
 $(eval $(call stage,top,vrf_top,9_cts,$(T)/8_detail_place.odb,flow/cts_top.tcl,cts,$(LATE_SETTINGS) $(P)/stamps/views.hash))
 $(eval $(call stage,top,vrf_top,10_grt,$(T)/9_cts.odb,flow/global_route.tcl,global-route,$(LATE_SETTINGS)))
 $(eval $(call stage,top,vrf_top,11_route,$(T)/10_grt.odb,flow/detail_route.tcl,detail-route,$(LATE_SETTINGS)))
-$(eval $(call stage,top,vrf_top,12_fill,$(T)/11_route.odb,flow/fill.tcl,fill,$(LATE_SETTINGS)))
-$(eval $(call stage,top,vrf_top,final,$(T)/12_fill.odb,flow/final.tcl,final-odb,$(LATE_SETTINGS)))
-# the same ECO round on the routed top, outside its final chain
+# the same ECO round on the routed top
 $(eval $(call stage,top,vrf_top,12_extract,$(T)/11_route.odb,flow/extract.tcl,extract,$(LATE_SETTINGS)))
 $(eval $(call stage,top,vrf_top,13_eco,$(T)/12_extract.odb,flow/eco.tcl,eco,$(LATE_SETTINGS)))
+$(eval $(call stage,top,vrf_top,14_eco_extract,$(T)/13_eco.odb,flow/extract.tcl,eco-extract,$(LATE_SETTINGS)))
+$(eval $(call stage,top,vrf_top,15_fill,$(T)/14_eco_extract.odb,flow/fill.tcl,fill,$(LATE_SETTINGS)))
+$(eval $(call stage,top,vrf_top,final,$(T)/15_fill.odb,flow/final.tcl,final-odb,$(LATE_SETTINGS)))
 $(eval $(call gds,top,vrf_top,$(KIT_GDS) $(P)/final.gds,$(P)/views/vrf_partition.lef))
 
 # the top's floorplan waits for the partition's views, so its stage list

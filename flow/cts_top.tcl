@@ -480,6 +480,56 @@ dict for {side partition} $side_partitions {
 puts [format "%s: port registers %.1f ps, all registers %.1f ps" $side_clock \
   [group_arrival $arrivals $port_names] [group_arrival $arrivals {} 0]]
 
+# Registers farther than the cluster diameter from their leaf driver get a
+# buffer of their own: the spine's ring_clk leaf reached three reset
+# synchronizer registers 62 um away at 66 ps of slew at TT (run 17), while
+# every other top-level clock pin stayed within the limit. The partition's
+# shorter reach would also split 31 groups off the balanced side trees. A
+# group of port registers hangs on the net ahead of its driver, so that it
+# keeps the level's arrival.
+set reach [expr {$cts_cluster_diameter * $dbu}]
+set leaf_master [$db findMaster [lindex $cts_buffers 0]]
+set far_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} { continue }
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] driver_x driver_y
+  set groups [dict create]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^S?DFF?H} [[$inst getMaster] getName]]} { continue }
+    lassign [$inst getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} { continue }
+    set key [list [expr {round($x / $reach)}] [expr {round($y / $reach)}] [faces_port $inst]]
+    dict lappend groups $key $iterm
+  }
+  dict for {key sinks} $groups {
+    set source $net
+    if {[lindex $key 2] && [string match BUF* [[$driver getMaster] getName]]} {
+      set source [[$driver findITerm A] getNet]
+    }
+    set name "[$net getName]_far$far_leaves"
+    set buffer [odb::dbInst_create $block $leaf_master "${name}_buffer"]
+    set leaf [odb::dbNet_create $block $name]
+    $leaf setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $leaf
+    $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+    $buffer setPlacementStatus PLACED
+    incr far_leaves
+  }
+}
+puts "far leaf buffers: $far_leaves"
+
 # port budgets follow the built tree
 read_sdc $::env(SDC)
 detailed_placement -max_displacement $max_displacement
