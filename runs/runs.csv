@@ -47,3 +47,11 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 16,2026-12-26,vrf_partition,signoff,-7.2,-92.8,3.6,,0,2608.7,SIGNOFF FAIL: 24 passed; open: slack (33 forward ports) clocks (slew 103.2 ps at TT) record; port skew and slew met
 16,2026-12-26,vrf_top,signoff,63.2,0.0,9.4,,0,2319.9,SIGNOFF FAIL: 23 passed; open: crossings (scan inputs) levels record; port skew 15.0 ps; hold and slew met
 16,2026-12-26,flat,final,21.9,0.0,3.6,,,,flat OpenSTA timing, worst of the four contexts; 8 segment budgets missed (return data 197.7 of 170)
+17,2026-12-26,vrf_partition,9_cts,4.7,0.0,8.5,,,,clean clone of fd02c1c; leaf reach 20 um: 37 far leaf buffers
+17,2026-12-26,vrf_partition,10_grt,-1.9,-6.9,2.2,0,,,setup repair after the last slew repair (+3.0 ps before its legalization)
+17,2026-12-26,vrf_partition,12_extract,-5.9,-58.4,-2.4,,0,,routed and extracted before the ECO round; 2 slew violations
+17,2026-12-26,vrf_partition,14_eco_extract,1.8,0.0,9.9,,0,,after the ECO round: 403 nets rerouted; no open net; no slew violation
+17,2026-12-26,vrf_partition,signoff,2.7,0.0,9.7,,0,2629.8,SIGNOFF PASS: 27 passed
+17,2026-12-26,vrf_top,final,69.0,0.0,6.2,,0,,routed and extracted (flow report); 1025 repeaters moved beside their side registers
+17,2026-12-26,vrf_top,signoff,69.0,0.0,6.2,,0,2323.5,SIGNOFF FAIL: 26 passed; failed: clocks (slew 66.3 ps at TT at 3 pins) electrical (1 pin at 203.6 ps)
+17,2026-12-26,flat,final,8.2,0.0,5.8,,,,flat OpenSTA timing, worst of the four contexts; 5 segment budgets missed (lane output strip 41.9 to 43.1 of 40, command 453.2 of 450)
