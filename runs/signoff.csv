@@ -1,28 +1,28 @@
 name,figure,value
-vrf_partition,cell_area_um2,2628.42
+vrf_partition,cell_area_um2,2629.82
 vrf_partition,core_area_um2,14561.3
 vrf_partition,die_area_um2,14640.4
-vrf_partition,excepted_endpoints,1024
-vrf_partition,exceptions,10
-vrf_partition,hold_slack_ns,0.002054
+vrf_partition,excepted_endpoints,1026
+vrf_partition,exceptions,11
+vrf_partition,hold_slack_ns,0.009655
 vrf_partition,max_delays_ns,10.9042
 vrf_partition,period_ns,0.90422
-vrf_partition,power_mw,75.6957
-vrf_partition,setup_slack_ns,0.000943
+vrf_partition,power_mw,75.6526
+vrf_partition,setup_slack_ns,0.002708
 vrf_partition,synth_cells,13659
-vrf_partition,timed_endpoints,17060
-vrf_partition,wire_length_um,279768
+vrf_partition,timed_endpoints,17058
+vrf_partition,wire_length_um,286821
 vrf_top,bench_permute_gbps,1132.5
-vrf_top,cell_area_um2,2323.53
+vrf_top,cell_area_um2,2323.48
 vrf_top,core_area_um2,76777.5
 vrf_top,die_area_um2,77129.8
-vrf_top,excepted_endpoints,16
-vrf_top,exceptions,18
-vrf_top,hold_slack_ns,-0.000748
+vrf_top,excepted_endpoints,26
+vrf_top,exceptions,19
+vrf_top,hold_slack_ns,0.006166
 vrf_top,max_delays_ns,10.9042
 vrf_top,period_ns,0.90422
-vrf_top,power_mw,310.574
-vrf_top,setup_slack_ns,0.019853
+vrf_top,power_mw,310.614
+vrf_top,setup_slack_ns,0.068985
 vrf_top,synth_cells,13421
-vrf_top,timed_endpoints,18080
-vrf_top,wire_length_um,152140
+vrf_top,timed_endpoints,18062
+vrf_top,wire_length_um,170164
