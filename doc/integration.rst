@@ -6,10 +6,10 @@ each DSP of the SoC. It contains four placed copies of the hardened
 partition ``vrf_partition`` (``u_partition0`` to ``u_partition3``, west to
 east) and the spine logic between the inner two. Partitions 2 and 3 are
 placed mirrored about their vertical axis (MY). The figures in this chapter
-come from the final top database of top run 11, built on the views of
-partition run 10. Both levels have had a complete sign-off run with the
-verdict SIGNOFF OPEN, so the block is not signed off, and the figures will
-be refreshed from the release database.
+come from the release database: top run 18, built on partition run 17.
+The partition is signed off (SIGNOFF PASS). The top's sign-off run misses
+port skew by 3.0 ps at one port register, so the block as a whole is not
+signed off (see the README).
 
 Outline and orientation
 -----------------------
@@ -167,7 +167,7 @@ Sensor keep-out
 The chip places its thermal sensor in the keep-out, a box of 24 x 30 um on
 the die's vertical centre line with its centre 24 um north of the die
 centre. Inside it the block has no cells and no wires or vias on M1 to M6
-(target checks, top run 11), and the abstract leaves M1 to M6 open there.
+(target checks, top run 18), and the abstract leaves M1 to M6 open there.
 
 M7 and above over the keep-out belong to the block. Its M7 supply straps
 and four of its M7 signal nets (two of them clock nets of the spine) cross
@@ -191,7 +191,7 @@ The port budgets count from the mean arrival of the clock at the block's
 registers, not from the clock pin. The chip must therefore clock its
 interface registers with the block's insertion delay to meet them. Mean
 arrival and range at the spine's registers, from the sign-off timing
-reports of top run 11 (``func``, the same in ``shift``):
+reports of top run 18 (``func``, the same in ``shift``):
 
 .. list-table::
    :header-rows: 1
@@ -203,41 +203,42 @@ reports of top run 11 (``func``, the same in ``shift``):
      - registers
    * - ``clk``
      - SS
-     - 391.2
-     - 371.6 to 440.1
+     - 442.4
+     - 430.1 to 499.2
      - 2,282
    * - ``clk``
      - TT
-     - 290.0
-     - 274.8 to 328.3
+     - 328.3
+     - 318.3 to 370.8
      - 2,282
    * - ``clk``
      - FF
-     - 233.3
-     - 220.3 to 266.9
+     - 263.6
+     - 254.3 to 298.2
      - 2,282
    * - ``ring_clk``
      - SS
-     - 361.5
-     - 359.0 to 366.6
+     - 395.5
+     - 389.0 to 429.7
      - 24
    * - ``ring_clk``
      - TT
-     - 270.9
-     - 269.1 to 275.2
+     - 296.8
+     - 291.8 to 323.2
      - 24
    * - ``ring_clk``
      - FF
-     - 219.9
-     - 218.5 to 223.8
+     - 241.2
+     - 237.0 to 262.7
      - 24
 
-The partitions' registers sit at 382.6 to 404.6 ps on ``clk`` and 298.5 to
-333.9 ps on ``ring_clk`` at SS (target checks of top run 11, on the
-extracted top with the insertion delay of partition run 10). The spine's
-issue registers, which face the decoder, arrive up to 48.9 ps after the
-``clk`` mean at SS. The timing models carry these arrivals in their port
-arcs.
+The partitions' registers sit at 436.9 to 448.1 ps on ``clk`` and 363.4 to
+379.8 ps on ``ring_clk`` at SS (target checks of top run 18, on the
+extracted top with the insertion delay of partition run 17). The spine's
+port registers arrive within 48.2 ps of the ``clk`` mean at SS, the
+largest at the core reset synchronizer's last stage, which ends scan chain
+8; the others are within the 45.2 ps that the port budgets allow. The
+timing models carry these arrivals in their port arcs.
 
 Port timing
 -----------
@@ -318,8 +319,8 @@ Scan is full, with ten chains, each on one clock. In ``shift``
 (``scan_en`` at 1) both clocks run at 100 MHz and chain k shifts from
 ``scan_in[k]`` to ``scan_out[k]``. ``scan_en`` must be 0 in ``func``. It
 also drives the test enable of every clock gate, so every gated clock runs
-while it is 1. The lengths come from the scan chain reports of top run 11
-and partition run 10, and the scan shift test passes on both final
+while it is 1. The lengths come from the scan chain reports of top run 18
+and partition run 17, and the scan shift test passes on both final
 netlists.
 
 .. list-table::
@@ -373,19 +374,19 @@ hold its own drop up to those pins within its own budget, outside these 3%.
      - run
    * - top (limit 2.0%)
      - 0.93%
-     - 1.33%
-     - top run 11
+     - 1.49%
+     - top run 18
    * - partition (limit 1.0%)
      - 0.95%
      - 0.92%
-     - partition run 10
+     - partition run 17
    * - sum (limit 3%)
      - 1.88%
-     - 2.25%
-     - target checks, top run 11
+     - 2.41%
+     - target checks, top run 18
 
 In the sign-off power run of the testbench workload at TT the block draws
-310.6 mW, of which 302.8 mW in the four partitions (top run 11).
+310.7 mW, of which 302.6 mW in the four partitions (top run 18).
 
 Timing models
 -------------
@@ -423,8 +424,9 @@ Timing models
      - 1
 
 The Liberty models are written from the flat extracted design in ``func``,
-one per corner. At the top the sign-off run of top run 11 meets setup by
-19.9 ps at SS and misses hold by 0.75 ps at FF on one scan input path.
+one per corner. At the top the sign-off run of top run 18 meets setup by
+35.9 ps at SS and hold by 14.8 ps at FF, and flat timing of both levels
+meets setup by 8.2 ps and hold by 8.6 ps in all four partition contexts.
 
 Hand-off views
 --------------

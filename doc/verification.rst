@@ -108,10 +108,26 @@ Gate-level runs
 ---------------
 
 The sign-off tool's gatesim check runs every bench run on the synthesized
-and on the final netlist, from three random starts and from all ones. At
-the partition (run 08) all 24 runs passed, the stations run among them, so
-both latencies hold on the final netlist. At the top (run 09) all 24 runs
-passed as well, the workload run among them.
+and on the final netlist, from three random starts and from all ones; at
+the top the partitions are simulated from their RTL. In run 17 all 24 runs
+passed at each level. Both benches print the pipeline's latencies as
+``LATENCY`` lines and fail when one exceeds its limit. On the final
+partition netlist the ``stations`` run prints::
+
+    LATENCY cmd to bank write 7 cycles (first read to see it issued 6 cycles after), issue register to bank write 8 cycles
+    LATENCY forward register to return register 3 cycles, forward register to spine input register at most 2
+
+and on the final top netlist the ``lanes`` run prints::
+
+    LATENCY issue register to bank write 8 cycles (permute, first read to see it issued 6 cycles after)
+    LATENCY issue register to bank write 8 cycles (lane write, first read to see it issued 6 cycles after)
+
+The forward-register-to-spine-input-register step itself, 1 cycle, was
+timed on a fully gate-level top (partitions from their netlist too) of runs
+10 and 11 by a probe compiled with the bench for that run only
+(``runs/14_gate_level_latency.rst``). With the bank write one cycle late
+both benches report 9 cycles and fail, and with ``fwd_data`` one cycle
+early the partition bench reports "at most 3" and fails.
 
 Scan shift
 ----------
@@ -122,9 +138,21 @@ them in Verilator with ``scan_en`` held at 1, the cells modelled from the
 kit's Liberty files. A chain passes only if exactly one delay and one
 polarity reproduce the shifted pattern, and they equal the traced length,
 the traced polarity and the flow's chain report (``tests/scan/README.md``).
-On run 08's partition netlist both chains (2,576 and 294 flip-flops) pass
-in 36 s. Broken copies of the netlist (an SI pin moved, a chain element
-removed, one SE pin tied low) each fail.
+On run 17 both partition chains (2,576 and 294 flip-flops) pass in 49 s,
+and all ten top chains in 93 s. Broken copies of the netlist (an SI pin
+moved, a chain element removed, one SE pin tied low) each fail.
+
+Scan enable proof
+-----------------
+
+``func`` does not time the setup of the scan inputs, since ``scan_en`` is
+held low there. ``make scan-enable-proof`` reads both final netlists and the
+kit's Liberty, propagates ``scan_en`` at 0 and at 1, and requires SE to
+follow ``scan_en`` on every scan flip-flop and every clock gate's test pin,
+and each scan input to reach only SI pins through buffers. On run 17 it
+passes on 13,786 scan flip-flops and 57 clock gates. It fails on netlist
+copies with one SE tied high, one SE tied low, or a scan input wired to a D
+pin, and on a missing Liberty file.
 
 Known gaps
 ----------

@@ -55,3 +55,9 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 17,2026-12-26,vrf_top,final,69.0,0.0,6.2,,0,,routed and extracted (flow report); 1025 repeaters moved beside their side registers
 17,2026-12-26,vrf_top,signoff,69.0,0.0,6.2,,0,2323.5,SIGNOFF FAIL: 26 passed; failed: clocks (slew 66.3 ps at TT at 3 pins) electrical (1 pin at 203.6 ps)
 17,2026-12-26,flat,final,8.2,0.0,5.8,,,,flat OpenSTA timing, worst of the four contexts; 5 segment budgets missed (lane output strip 41.9 to 43.1 of 40, command 453.2 of 450)
+18,2026-12-26,vrf_top,9_cts,,,12.9,,,,clean clone of 6c9a829 on run 17's partition build; 12 far leaf buffers beyond the cluster diameter
+18,2026-12-26,vrf_top,10_grt,35.3,0.0,4.8,0,,,174 hold buffers; one slew violation left on the estimates (ICG SE at 220.6 ps)
+18,2026-12-26,vrf_top,12_extract,44.1,0.0,6.4,,0,,routed and extracted before the ECO round; 1 slew violation
+18,2026-12-26,vrf_top,14_eco_extract,35.9,0.0,14.9,,0,,after the ECO round: 180 nets rerouted; no open net; no slew violation
+18,2026-12-26,vrf_top,signoff,35.9,0.0,14.8,,0,2342.8,SIGNOFF FAIL: 27 passed; failed: clocks (port skew 48.2 ps at one of 32 port registers); with the row in pending: OPEN
+18,2026-12-26,flat,final,8.2,0.0,8.6,,,,flat OpenSTA timing, worst of the four contexts; 7 segment budgets missed
