@@ -37,7 +37,15 @@ output as a port. The row now stands in ``signoff/pending``; the fix, not
 run, is to count the scan outputs in that rule.
 
 Release runs (``signoff run --release``): the partition gives SIGNOFF PASS
-with 28 checks passed, record included. @TOP_RELEASE@
+with 28 checks passed, record included. The top's fails on
+the port skew row, which ``--release`` does not accept::
+
+    SIGNOFF FAIL vrf_top (not signed off): 28 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, faults
+
+A second run of the top without ``--record``, with the row in
+``signoff/pending``, gives the top's verdict::
+
+    SIGNOFF OPEN vrf_top (not signed off): 28 passed; open: clocks; not applicable: lock, frozen, antenna, rebuilt, faults
 
 Own checks on this build: scan shift passes at both levels (42 s and
 79 s), the scan enable proof passes (13,786 scan flip-flops, 57 clock

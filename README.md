@@ -14,11 +14,11 @@ register ring node.
 
 The design is **not signed off**. The partition is signed off: `signoff
 run` gives SIGNOFF PASS for `vrf_partition` (run 17, also with `--release`).
-The top is not: its sign-off run (run 18) passes 27 checks and misses one,
+The top is not: its sign-off run (run 18) passes 28 checks and misses one,
 port skew, by 3.0 ps at one of its 32 port registers (the core reset
 synchronizer's last stage, which ends a scan chain), so its verdict is
 SIGNOFF OPEN with that row in `signoff/pending`, and its `--release` run
-fails. The own checks pass except flat timing's segment budgets, which miss
+gives SIGNOFF FAIL. The own checks pass except flat timing's segment budgets, which miss
 7 of the bus plan's budgets by 2 to 18 ps while setup and hold are met in
 all four contexts. Every miss is listed under Status below and in
 `signoff/pending`.
@@ -29,7 +29,8 @@ specification, section RTL freeze.
 
 ## Release 1.0
 
-Release 1.0 is commit @RELEASE@. Its partition is run 17, built with `make
+Release 1.0 is commit `3210441`; the commit after it only adds the release
+runs' verdicts to this page and to `runs/18_release_1_0.rst`. Its partition is run 17, built with `make
 final-partition` and `make signoff` in a clean clone (commits `fd02c1c` and
 `ba5896e`, which differ only in stages after detailed routing), and its top
 is run 18, built with `make final-top` in a clean clone of commit `6c9a829`
