@@ -23,7 +23,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 09,2026-12-26,vrf_top,9_cts,7.2,,6.3,,,,clock trunk balanced against the partitions' 274.2 ps insertion delay; 2380 hold buffers
 09,2026-12-26,vrf_top,10_grt,6.3,0.0,9.5,0,,,routing to M7
 09,2026-12-26,vrf_top,final,24.8,0.0,3.8,,0,,routed and extracted; partitions by their views
-09,2026-12-26,flat,final,6.4,0.0,1.8,,,,flat OpenSTA timing of both levels;worst of the four contexts
+09,2026-12-26,flat,final,6.4,0.0,1.8,,,,flat OpenSTA timing of both levels; worst of the four contexts
 08,2026-12-26,vrf_partition,signoff,-96.3,-702.3,1.9,,0,2677.8,SIGNOFF OPEN: 23 passed; open: ir slack clocks electrical
 09,2026-12-26,vrf_top,signoff,,,,,0,,SIGNOFF OPEN: 26 passed; open: ir electrical levels
 10,2026-12-26,vrf_partition,9_cts,-9.2,-28.0,8.7,,,,outer feedthrough buffers 1 to 3.4 um in; leaf buffers for 13 far register groups
@@ -32,21 +32,21 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 10,2026-12-26,vrf_partition,13_eco,5.2,0.0,-12.3,,0,,ECO tried: one port net left unrouted and a scan path short of hold; not used
 10,2026-12-26,vrf_partition,signoff,0.9,0.0,2.1,,0,2628.4,SIGNOFF OPEN: 25 passed; open: clocks electrical
 11,2026-12-26,vrf_top,9_cts,28.0,0.0,9.0,,,,side columns on the inner partitions' branches; chained trunk pads; 1792 hold buffers
-11,2026-12-26,vrf_top,10_grt,7.5,0.0,9.9,0,,,new grid: M7 from the partitions' pin centre line;M8 at 5.4 um;M9 at 10.8 um
+11,2026-12-26,vrf_top,10_grt,7.5,0.0,9.9,0,,,new grid: M7 from the partitions' pin centre line; M8 at 5.4 um; M9 at 10.8 um
 11,2026-12-26,vrf_top,final,19.9,0.0,-1.1,,0,,routed and extracted; partitions by their views
-11,2026-12-26,flat,final,-15.8,-15.8,1.9,,,,flat OpenSTA timing;worst of the four contexts; 12 segment budgets missed
+11,2026-12-26,flat,final,-15.8,-15.8,1.9,,,,flat OpenSTA timing; worst of the four contexts; 12 segment budgets missed
 11,2026-12-26,vrf_top,signoff,19.9,0.0,-0.75,,0,2323.5,SIGNOFF OPEN: 25 passed; open: slack clocks electrical levels
 15,2026-12-26,vrf_partition,9_cts,3.2,0.0,8.6,,,,clean clone of e8c063e; port registers off the far-leaf level; 13 far leaf buffers
 15,2026-12-26,vrf_partition,10_grt,-28.8,-372.0,6.0,0,,,last slew repair before the final legalization left 276.6 ps; feedthrough input BUFx2 at 131.7 ps slew; stopped in detailed routing
 16,2026-12-26,vrf_partition,9_cts,3.2,0.0,8.8,,,,clean clone of 5e21e98; feedthrough input buffers BUFx4; 2272 hold buffers
 16,2026-12-26,vrf_partition,10_grt,-5.2,-10.8,4.3,0,,,last slew repair on the final routes: 100 buffers in 54 nets; no slew violation left on the estimates
 16,2026-12-26,vrf_partition,final,-7.2,-92.8,3.6,,0,,routed and extracted (flow report); forward register to pin 167 ps of 160
-16,2026-12-26,vrf_top,9_cts,23.2,0.0,13.5,,,,trunk repeaters 40 um apart; one target: side columns 466.3/456.0 ps;partitions 461.3/459.7 ps;port registers 463.7 ps;all 461.1 ps (placement estimates)
+16,2026-12-26,vrf_top,9_cts,23.2,0.0,13.5,,,,trunk repeaters 40 um apart; one target: side columns 466.3/456.0 ps; partitions 461.3/459.7 ps; port registers 463.7 ps; all 461.1 ps (placement estimates)
 16,2026-12-26,vrf_top,10_grt,14.4,0.0,12.0,0,,,93 hold buffers at global routing (500 in run 11); no slew violation left on the estimates
 16,2026-12-26,vrf_top,final,63.0,0.0,9.4,,0,,routed and extracted (flow report); partitions by their views
 16,2026-12-26,vrf_partition,signoff,-7.2,-92.8,3.6,,0,2608.7,SIGNOFF FAIL: 24 passed; open: slack (33 forward ports) clocks (slew 103.2 ps at TT) record; port skew and slew met
 16,2026-12-26,vrf_top,signoff,63.2,0.0,9.4,,0,2319.9,SIGNOFF FAIL: 23 passed; open: crossings (scan inputs) levels record; port skew 15.0 ps; hold and slew met
-16,2026-12-26,flat,final,21.9,0.0,3.6,,,,flat OpenSTA timing;worst of the four contexts; 8 segment budgets missed (return data 197.7 of 170)
+16,2026-12-26,flat,final,21.9,0.0,3.6,,,,flat OpenSTA timing; worst of the four contexts; 8 segment budgets missed (return data 197.7 of 170)
 17,2026-12-26,vrf_partition,9_cts,4.7,0.0,8.5,,,,clean clone of fd02c1c; leaf reach 20 um: 37 far leaf buffers
 17,2026-12-26,vrf_partition,10_grt,-1.9,-6.9,2.2,0,,,setup repair after the last slew repair (+3.0 ps before its legalization)
 17,2026-12-26,vrf_partition,12_extract,-5.9,-58.4,-2.4,,0,,routed and extracted before the ECO round; 2 slew violations
@@ -54,10 +54,10 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 17,2026-12-26,vrf_partition,signoff,2.7,0.0,9.7,,0,2629.8,SIGNOFF PASS: 27 passed
 17,2026-12-26,vrf_top,final,69.0,0.0,6.2,,0,,routed and extracted (flow report); 1025 repeaters moved beside their side registers
 17,2026-12-26,vrf_top,signoff,69.0,0.0,6.2,,0,2323.5,SIGNOFF FAIL: 26 passed; failed: clocks (slew 66.3 ps at TT at 3 pins) electrical (1 pin at 203.6 ps)
-17,2026-12-26,flat,final,8.2,0.0,5.8,,,,flat OpenSTA timing;worst of the four contexts; 5 segment budgets missed (lane output strip 41.9 to 43.1 of 40;command 453.2 of 450)
+17,2026-12-26,flat,final,8.2,0.0,5.8,,,,flat OpenSTA timing; worst of the four contexts; 5 segment budgets missed (lane output strip 41.9 to 43.1 of 40; command 453.2 of 450)
 18,2026-12-26,vrf_top,9_cts,,,12.9,,,,clean clone of 6c9a829 on run 17's partition build; 12 far leaf buffers beyond the cluster diameter
 18,2026-12-26,vrf_top,10_grt,35.3,0.0,4.8,0,,,174 hold buffers; one slew violation left on the estimates (ICG SE at 220.6 ps)
 18,2026-12-26,vrf_top,12_extract,44.1,0.0,6.4,,0,,routed and extracted before the ECO round; 1 slew violation
 18,2026-12-26,vrf_top,14_eco_extract,35.9,0.0,14.9,,0,,after the ECO round: 180 nets rerouted; no open net; no slew violation
 18,2026-12-26,vrf_top,signoff,35.9,0.0,14.8,,0,2342.8,SIGNOFF FAIL: 27 passed; failed: clocks (port skew 48.2 ps at one of 32 port registers); with the row in pending SIGNOFF OPEN with 28 passed; --release SIGNOFF FAIL
-18,2026-12-26,flat,final,8.2,0.0,8.6,,,,flat OpenSTA timing;worst of the four contexts; 7 segment budgets missed
+18,2026-12-26,flat,final,8.2,0.0,8.6,,,,flat OpenSTA timing; worst of the four contexts; 7 segment budgets missed
