@@ -74,6 +74,106 @@ foreach inst [$block getInsts] {
 }
 puts "repeaters moved beside their side registers: $chained"
 
+# The drivers of the top's own bus segments. Run 18 missed the bus plan's
+# 170 ps from a spine output register to the inner partition's pin by 5.6 ps,
+# with an INVx1 driving the crossing into the channel, and the 40 ps of the
+# north strip and the top's port buffer by up to 3.6 ps, with a BUFx2 there
+# taking 39 ps behind the partition's own port buffer. The last repeater
+# before an inner partition's return pin and the lane outputs' port buffers
+# take the next drive up that the SS tables give 20 to 25% less delay.
+proc stronger_master {master} {
+  if {![regexp {^(INV|BUF)x(\d+)f?_(ASAP7_75t_\w+)$} [$master getName] -> kind drive flavour]} { return "" }
+  if {$kind eq "INV" && $drive < 3} { return "INVx3_$flavour" }
+  if {$kind eq "BUF" && $drive < 4} { return "BUFx4f_$flavour" }
+  return ""
+}
+set upsized 0
+foreach inst [$block getInsts] {
+  if {![string match u_spine.spine_out_* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} { continue }
+  foreach name {QN Q} {
+    set iterm [$inst findITerm $name]
+    if {$iterm eq "NULL"} { continue }
+    set chain [pin_chain $iterm]
+    if {![llength $chain]} { continue }
+    set last [lindex $chain end]
+    set stronger [stronger_master [$last getMaster]]
+    if {$stronger ne ""} {
+      $last swapMaster [$db findMaster $stronger]
+      incr upsized
+    }
+  }
+}
+foreach port [$block getBTerms] {
+  if {![regexp {^lane\d+_op[ab]\[} [$port getName]]} { continue }
+  set driver [[$port getNet] getFirstOutput]
+  if {$driver eq "NULL"} { continue }
+  set stronger [stronger_master [[$driver getInst] getMaster]]
+  if {$stronger ne ""} {
+    [$driver getInst] swapMaster [$db findMaster $stronger]
+    incr upsized
+  }
+}
+puts "bus segment drivers upsized: $upsized"
+
+# Broadcast registers, whose outputs reach three or more partitions, go to
+# the middle of their pins' span, since placement may leave them anywhere on
+# it: run 18 had flush_q 87 um west of the middle, and its command took
+# 468.0 ps of the bus plan's 450 to reach the east outer partition. Their
+# buffers go too, and the net is buffered again from the new place by the
+# repair after the tree; inverters keep the polarity and move with it.
+proc broadcast_tree {iterm} {
+  set repeaters {}
+  set pins {}
+  set nets [list [$iterm getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} { continue }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} { continue }
+      set inst [$load getInst]
+      if {[[$inst getMaster] getName] eq "vrf_partition"} {
+        lappend pins $load
+      } elseif {[is_repeater $inst]} {
+        lappend repeaters $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return [list $repeaters $pins]
+}
+set centred 0
+set removed {}
+set dbu [$block getDbUnitsPerMicron]
+set broadcast_reach [expr {$cts_cluster_diameter * $dbu}]
+foreach inst [$block getInsts] {
+  if {![string match u_spine.* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} { continue }
+  foreach name {QN Q} {
+    set iterm [$inst findITerm $name]
+    if {$iterm eq "NULL"} { continue }
+    lassign [broadcast_tree $iterm] repeaters pins
+    if {[llength [lsort -unique [lmap pin $pins {[$pin getInst] getName}]]] < 3} { continue }
+    set xs [lmap pin $pins {lindex [$pin getAvgXY] 1}]
+    set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    lassign [$inst getLocation] x y
+    if {abs($x - $middle) <= $broadcast_reach} { continue }
+    puts [format "broadcast register %s moved from x %.1f to %.1f um" [$inst getName] \
+      [expr {double($x) / $dbu}] [expr {double($middle) / $dbu}]]
+    $inst setLocation [expr {round($middle)}] $y
+    foreach repeater $repeaters {
+      if {[string match INV* [[$repeater getMaster] getName]]} {
+        $repeater setLocation [expr {round($middle)}] $y
+      } else {
+        lappend removed [$repeater getName]
+      }
+    }
+    incr centred
+  }
+}
+if {[llength $removed]} {
+  remove_buffers {*}$removed
+}
+puts "broadcast registers centred: $centred, buffers removed: [llength $removed]"
+
 # spine side columns: registers that capture an inner partition's outputs or
 # launch into its inputs through repeaters only. The outer partitions' buses
 # pass the inner ones' feedthroughs, so they count with the inner partition.
@@ -96,22 +196,8 @@ proc source_partition {iterm} {
 }
 
 proc sink_partitions {iterm} {
-  set found {}
-  set nets [list [$iterm getNet]]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    if {$net eq "NULL"} { continue }
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal]} { continue }
-      set inst [$load getInst]
-      if {[[$inst getMaster] getName] eq "vrf_partition"} {
-        lappend found [$inst getName]
-      } elseif {[is_repeater $inst]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return [lsort -unique $found]
+  lassign [broadcast_tree $iterm] repeaters pins
+  return [lsort -unique [lmap pin $pins {[$pin getInst] getName}]]
 }
 
 # the port net of a register's clock, through at most one clock gate
@@ -480,6 +566,36 @@ dict for {side partition} $side_partitions {
 puts [format "%s: port registers %.1f ps, all registers %.1f ps" $side_clock \
   [group_arrival $arrivals $port_names] [group_arrival $arrivals {} 0]]
 
+# Sign-off counts every register that a port reaches through repeaters as
+# a port register, scan ports included: in run 18 the core reset
+# synchronizer's last stage, which faces only scan_out[8], got a far leaf of
+# its own and ended 48.2 ps after the port registers' mean against 45.2.
+proc touches_port {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { lappend nets out [$iterm getNet] }
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} { lappend nets in [$iterm getNet] }
+  }
+  while {[llength $nets]} {
+    set nets [lassign $nets direction net]
+    if {$net eq "NULL"} { continue }
+    if {[llength [$net getBTerms]]} { return 1 }
+    if {$direction eq "in"} {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [is_repeater [$driver getInst]]} {
+        lappend nets in [[[$driver getInst] findITerm A] getNet]
+      }
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [is_repeater [$load getInst]]} {
+        lappend nets out [[[$load getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return 0
+}
+
 # Registers farther than the cluster diameter from their leaf driver get a
 # buffer of their own: the spine's ring_clk leaf reached three reset
 # synchronizer registers 62 um away at 66 ps of slew at TT (run 17), while
@@ -500,7 +616,7 @@ foreach net [$block getNets] {
     if {![$iterm isInputSignal] || ![regexp {^S?DFF?H} [[$inst getMaster] getName]]} { continue }
     lassign [$inst getLocation] x y
     if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} { continue }
-    set key [list [expr {round($x / $reach)}] [expr {round($y / $reach)}] [faces_port $inst]]
+    set key [list [expr {round($x / $reach)}] [expr {round($y / $reach)}] [touches_port $inst]]
     dict lappend groups $key $iterm
   }
   dict for {key sinks} $groups {

@@ -20,11 +20,13 @@ foreach name $macro_names {
   lappend macro_libs $lib_dir/$name.lib
 }
 
-# corner name, Liberty tag, voltage, temperature
+# corner name, Liberty tag, voltage, temperature, as the Liberty files'
+# nom_voltage and nom_temperature give them; for reference, since each stage
+# reads its corners through corner_libs
 set corners {
   slow SS 0.63 100
-  fast FF 0.77 25
-  typical TT 0.70 0
+  fast FF 0.77 0
+  typical TT 0.70 25
 }
 
 proc corner_libs {tag} {
