@@ -13,16 +13,16 @@ vrf_partition,synth_cells,13659
 vrf_partition,timed_endpoints,17058
 vrf_partition,wire_length_um,286821
 vrf_top,bench_permute_gbps,1132.5
-vrf_top,cell_area_um2,2342.79
+vrf_top,cell_area_um2,2431.87
 vrf_top,core_area_um2,76777.5
 vrf_top,die_area_um2,77129.8
 vrf_top,excepted_endpoints,26
 vrf_top,exceptions,19
-vrf_top,hold_slack_ns,0.0148
+vrf_top,hold_slack_ns,0.012083
 vrf_top,max_delays_ns,10.9042
 vrf_top,period_ns,0.90422
-vrf_top,power_mw,310.713
-vrf_top,setup_slack_ns,0.035906
+vrf_top,power_mw,311.065
+vrf_top,setup_slack_ns,0.095422
 vrf_top,synth_cells,13421
 vrf_top,timed_endpoints,18062
-vrf_top,wire_length_um,172175
+vrf_top,wire_length_um,171159
