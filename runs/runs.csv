@@ -61,3 +61,9 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 18,2026-12-26,vrf_top,14_eco_extract,35.9,0.0,14.9,,0,,after the ECO round: 180 nets rerouted; no open net; no slew violation
 18,2026-12-26,vrf_top,signoff,35.9,0.0,14.8,,0,2342.8,SIGNOFF FAIL: 27 passed; failed: clocks (port skew 48.2 ps at one of 32 port registers); with the row in pending SIGNOFF OPEN with 28 passed; --release SIGNOFF FAIL
 18,2026-12-26,flat,final,8.2,0.0,8.6,,,,flat OpenSTA timing; worst of the four contexts; 7 segment budgets missed
+19,2026-12-26,vrf_top,9_cts,66.9,0.0,12.7,,,,clean clone of a48f1d3 with the new top tree stage on run 17's partition build; 3072 bus segment drivers upsized; flush_q and ring_core_rst_q centred; 12 far leaf buffers
+19,2026-12-26,vrf_top,10_grt,50.7,0.0,0.1,0,,,after the last slew and setup repair on the final routes
+19,2026-12-26,vrf_top,12_extract,100.9,0.0,3.5,,0,,routed and extracted before the ECO round; 1 slew violation
+19,2026-12-26,vrf_top,14_eco_extract,95.4,0.0,12.1,,0,,after the ECO round: 132 nets rerouted; no open net; no slew violation
+19,2026-12-26,vrf_top,signoff,95.4,0.0,12.1,,0,2431.9,SIGNOFF PASS: 28 passed (record written); port skew 11.6 ps; clock slew 36.4 ps at TT
+19,2026-12-26,flat,final,8.2,0.0,6.3,,,,flat OpenSTA timing; worst of the four contexts; 0 segment budgets missed
