@@ -6,10 +6,9 @@ each DSP of the SoC. It contains four placed copies of the hardened
 partition ``vrf_partition`` (``u_partition0`` to ``u_partition3``, west to
 east) and the spine logic between the inner two. Partitions 2 and 3 are
 placed mirrored about their vertical axis (MY). The figures in this chapter
-come from the release database: top run 18, built on partition run 17.
-The partition is signed off (SIGNOFF PASS). The top's sign-off run misses
-port skew by 3.0 ps at one port register, so the block as a whole is not
-signed off (see the README).
+come from the release database: top run 19, built on partition run 17.
+Both levels are signed off (SIGNOFF PASS), the partition in partition
+run 17 and the top in top run 19.
 
 Outline and orientation
 -----------------------
@@ -90,8 +89,7 @@ straps (see Power). No pin is on the east or west edge.
 
 Each signal input drives one buffer in the block's north or south strip,
 with these exceptions: ``clk`` and ``ring_clk`` each drive two BUFx12 tree
-roots, ``scan_en`` drives three buffers, and ``issue_op[47:30]`` are
-reserved and connected to nothing.
+roots, and ``issue_op[47:30]`` are reserved and connected to nothing.
 
 Pin orders
 ----------
@@ -167,11 +165,11 @@ Sensor keep-out
 The chip places its thermal sensor in the keep-out, a box of 24 x 30 um on
 the die's vertical centre line with its centre 24 um north of the die
 centre. Inside it the block has no cells and no wires or vias on M1 to M6
-(target checks, top run 18), and the abstract leaves M1 to M6 open there.
+(target checks, top run 19), and the abstract leaves M1 to M6 open there.
 
 M7 and above over the keep-out belong to the block. Its M7 supply straps
-and four of its M7 signal nets (two of them clock nets of the spine) cross
-the box, and its M8 and M9 supply grid covers it as it covers the whole
+and two of its M7 signal nets (both in the ``scan_en`` tree) cross the
+box, and its M8 and M9 supply grid covers it as it covers the whole
 block. The abstract therefore keeps M7 obstructed over the box, and the
 chip may route nothing over the keep-out on M7 to M9. Note that the
 abstract also obstructs M1 to M7 all round the box, so the sensor's wires
@@ -191,7 +189,7 @@ The port budgets count from the mean arrival of the clock at the block's
 registers, not from the clock pin. The chip must therefore clock its
 interface registers with the block's insertion delay to meet them. Mean
 arrival and range at the spine's registers, from the sign-off timing
-reports of top run 18 (``func``, the same in ``shift``):
+reports of top run 19 (``func``, the same in ``shift``):
 
 .. list-table::
    :header-rows: 1
@@ -203,42 +201,41 @@ reports of top run 18 (``func``, the same in ``shift``):
      - registers
    * - ``clk``
      - SS
-     - 442.4
-     - 430.1 to 499.2
+     - 452.4
+     - 437.4 to 471.5
      - 2,282
    * - ``clk``
      - TT
-     - 328.3
-     - 318.3 to 370.8
+     - 337.1
+     - 325.3 to 351.2
      - 2,282
    * - ``clk``
      - FF
-     - 263.6
-     - 254.3 to 298.2
+     - 271.5
+     - 261.6 to 282.9
      - 2,282
    * - ``ring_clk``
      - SS
-     - 395.5
-     - 389.0 to 429.7
+     - 393.0
+     - 388.9 to 394.7
      - 24
    * - ``ring_clk``
      - TT
-     - 296.8
-     - 291.8 to 323.2
+     - 294.4
+     - 291.5 to 295.7
      - 24
    * - ``ring_clk``
      - FF
-     - 241.2
-     - 237.0 to 262.7
+     - 238.5
+     - 235.9 to 239.7
      - 24
 
-The partitions' registers sit at 436.9 to 448.1 ps on ``clk`` and 363.4 to
-379.8 ps on ``ring_clk`` at SS (target checks of top run 18, on the
+The partitions' registers sit at 437.1 to 449.8 ps on ``clk`` and 363.1 to
+377.7 ps on ``ring_clk`` at SS (target checks of top run 19, on the
 extracted top with the insertion delay of partition run 17). The spine's
-port registers arrive within 48.2 ps of the ``clk`` mean at SS, the
-largest at the core reset synchronizer's last stage, which ends scan chain
-8; the others are within the 45.2 ps that the port budgets allow. The
-timing models carry these arrivals in their port arcs.
+port registers arrive within 11.6 ps of the ``clk`` mean at SS, the
+largest at ``u_spine.issue_rb_q[5]_reg``. The port budgets allow 45.2 ps.
+The timing models carry these arrivals in their port arcs.
 
 Port timing
 -----------
@@ -319,7 +316,7 @@ Scan is full, with ten chains, each on one clock. In ``shift``
 (``scan_en`` at 1) both clocks run at 100 MHz and chain k shifts from
 ``scan_in[k]`` to ``scan_out[k]``. ``scan_en`` must be 0 in ``func``. It
 also drives the test enable of every clock gate, so every gated clock runs
-while it is 1. The lengths come from the scan chain reports of top run 18
+while it is 1. The lengths come from the scan chain reports of top run 19
 and partition run 17, and the scan shift test passes on both final
 netlists.
 
@@ -374,19 +371,19 @@ hold its own drop up to those pins within its own budget, outside these 3%.
      - run
    * - top (limit 2.0%)
      - 0.93%
-     - 1.49%
-     - top run 18
+     - 1.51%
+     - top run 19
    * - partition (limit 1.0%)
      - 0.95%
      - 0.92%
      - partition run 17
    * - sum (limit 3%)
      - 1.88%
-     - 2.41%
-     - target checks, top run 18
+     - 2.43%
+     - target checks, top run 19
 
 In the sign-off power run of the testbench workload at TT the block draws
-310.7 mW, of which 302.6 mW in the four partitions (top run 18).
+311.1 mW, of which 302.6 mW in the four partitions (top run 19).
 
 Timing models
 -------------
@@ -424,9 +421,10 @@ Timing models
      - 1
 
 The Liberty models are written from the flat extracted design in ``func``,
-one per corner. At the top the sign-off run of top run 18 meets setup by
-35.9 ps at SS and hold by 14.8 ps at FF, and flat timing of both levels
-meets setup by 8.2 ps and hold by 8.6 ps in all four partition contexts.
+one per corner. At the top the sign-off run of top run 19 meets setup by
+95.4 ps at SS and hold by 12.1 ps at FF, and flat timing of both levels
+meets setup by 8.2 ps and hold by 6.3 ps, the worst of its four partition
+contexts.
 
 Hand-off views
 --------------
