@@ -101,8 +101,8 @@ covers it.
        holds the pattern register and parity check. The setting wires are
        counted in the M6 track budget.
      - partition global route with 0 overflow since run 10, after the
-       feedthroughs' M6 reserve was set from this budget (runs 10 and 17,
-       runs table)
+       feedthroughs' M6 reserve was set from this budget (runs 10, 17 and
+       20, runs table)
    * - B2
      - medium
      - The partition's IR run feeds whole M6 pins and the top sees the
@@ -112,7 +112,8 @@ covers it.
      - The partition's drop is computed with sources only where the top's
        M7 straps land, and the M7 power pitch is set from that budget.
      - ``signoff`` ir of ``vrf_partition`` with those sources and of
-       ``vrf_top``, and the target checks' sum of both against 3% (run 17)
+       ``vrf_top``, and the target checks' sum of both against 3% (runs 17,
+       19 and 20)
    * - B3
      - medium
      - On the 5 um hop from an inner partition to the spine, hold slack at
@@ -123,7 +124,7 @@ covers it.
        is reserved in the spine's side columns, and the side columns are
        clocked from the neighbouring partition's trunk branch.
      - flat extracted timing, hold at FF, in all four contexts, with the
-       hold segments of the bus plan (``make flat-timing``, run 17)
+       hold segments of the bus plan (``make flat-timing``, runs 19 and 20)
    * - B4
      - low
      - Partition origins at y = 10 and x = 2 lie off the M4, M5 and M6
@@ -154,7 +155,7 @@ covers it.
        macros included, and fails if a partition draws none.
      - ``signoff`` ir of ``vrf_top`` with each partition's measured power,
        and the target checks' partition power item, which fails on a
-       partition that draws none (run 17)
+       partition that draws none (runs 17, 19 and 20)
    * - R3
      - medium
      - The parity error's pattern index can be read torn across the clock
@@ -164,3 +165,27 @@ covers it.
        the synchronized flag, and reports flag and index from that one
        copy.
      - top bench ``+test=parity``
+   * - D1
+     - low
+     - The README's layout picture is dominated by the supply grid and the
+       routing, and shows neither the macros, the spine's side columns nor
+       the keep-out.
+     - A floorplan picture of each level is drawn from the final database
+       with macros, placement density, keep-out and partition outlines,
+       and supply straps left out.
+     - ``make pictures`` on the release build (run 20), the README's
+       picture
+   * - D2
+     - low
+     - The die is 3.6 times as wide as it is tall, against about four in
+       the requirements.
+     - The outline is frozen. The specification explains the ratio (section
+       RTL freeze), and the target table gives the measured one.
+     - README target table (die row)
+   * - D3
+     - low
+     - The two latency limits were shown on the RTL only.
+     - Both benches print and check the latencies on the final netlists.
+     - ``LATENCY`` lines of the gatesim runs ``stations`` and ``lanes``
+       (runs 14 and 17), and the fully gate-level probe of runs 10 and 11
+       (run 14)

@@ -6,9 +6,9 @@ each DSP of the SoC. It contains four placed copies of the hardened
 partition ``vrf_partition`` (``u_partition0`` to ``u_partition3``, west to
 east) and the spine logic between the inner two. Partitions 2 and 3 are
 placed mirrored about their vertical axis (MY). The figures in this chapter
-come from the release database: top run 19, built on partition run 17.
-Both levels are signed off (SIGNOFF PASS), the partition in partition
-run 17 and the top in top run 19.
+come from top run 19, built on partition run 17. The release run (run 20)
+rebuilt both from a clean checkout unchanged and signed both levels off
+(SIGNOFF PASS, also with ``--release``).
 
 Outline and orientation
 -----------------------

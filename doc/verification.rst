@@ -109,8 +109,8 @@ Gate-level runs
 
 The sign-off tool's gatesim check runs every bench run on the synthesized
 and on the final netlist, from three random starts and from all ones; at
-the top the partitions are simulated from their RTL. In run 17 all 24 runs
-passed at each level. Both benches print the pipeline's latencies as
+the top the partitions are simulated from their RTL. In run 20, the release,
+all 24 runs passed at each level. Both benches print the pipeline's latencies as
 ``LATENCY`` lines and fail when one exceeds its limit. On the final
 partition netlist the ``stations`` run prints::
 
@@ -138,8 +138,8 @@ them in Verilator with ``scan_en`` held at 1, the cells modelled from the
 kit's Liberty files. A chain passes only if exactly one delay and one
 polarity reproduce the shifted pattern, and they equal the traced length,
 the traced polarity and the flow's chain report (``tests/scan/README.md``).
-On run 17 both partition chains (2,576 and 294 flip-flops) pass in 49 s,
-and all ten top chains in 93 s. Broken copies of the netlist (an SI pin
+On run 20 both partition chains (2,576 and 294 flip-flops) pass in 43 s,
+and all ten top chains in 94 s. Broken copies of the netlist (an SI pin
 moved, a chain element removed, one SE pin tied low) each fail.
 
 Scan enable proof
@@ -149,7 +149,7 @@ Scan enable proof
 held low there. ``make scan-enable-proof`` reads both final netlists and the
 kit's Liberty, propagates ``scan_en`` at 0 and at 1, and requires SE to
 follow ``scan_en`` on every scan flip-flop and every clock gate's test pin,
-and each scan input to reach only SI pins through buffers. On run 17 it
+and each scan input to reach only SI pins through buffers. On run 20 it
 passes on 13,786 scan flip-flops and 57 clock gates. It fails on netlist
 copies with one SE tied high, one SE tied low, or a scan input wired to a D
 pin, and on a missing Liberty file.

@@ -67,3 +67,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 19,2026-12-26,vrf_top,14_eco_extract,95.4,0.0,12.1,,0,,after the ECO round: 132 nets rerouted; no open net; no slew violation
 19,2026-12-26,vrf_top,signoff,95.4,0.0,12.1,,0,2431.9,SIGNOFF PASS: 28 passed (record written); port skew 11.6 ps; clock slew 36.4 ps at TT
 19,2026-12-26,flat,final,8.2,0.0,6.3,,,,flat OpenSTA timing; worst of the four contexts; 0 segment budgets missed
+20,2026-12-26,vrf_partition,signoff,2.7,0.0,9.7,,0,2629.8,release 1.0: one make signoff in a clean clone of 5df41b6 (8951 s); every partition database equal to run 17's; SIGNOFF PASS: 28 passed with the record compared; --release SIGNOFF PASS
+20,2026-12-26,vrf_top,signoff,95.4,0.0,12.1,,0,2431.9,release 1.0: routed top equal to run 19's (DEF); SIGNOFF PASS: 29 passed with the record compared; --release SIGNOFF PASS
+20,2026-12-26,flat,final,8.2,0.0,6.3,,,,release 1.0 own checks: flat timing with 0 segment budgets missed; scan shift; scan enable proof; target checks; four-state all pass

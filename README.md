@@ -10,18 +10,14 @@ patterns, for 1132.5 Gb/s. The block is four hardened mirrored partitions
 `vrf_top`) that holds the middle network stages, issue control and the
 register ring node.
 
-![floorplan of the top level, run 18: the four partitions, the spine with its side columns of input (green) and output (magenta) registers, the sensor keep-out, and the placement density](runs/floorplan_top.png)
+![floorplan of the top level, run 20: the four partitions, the spine with its side columns of input (green) and output (magenta) registers, the sensor keep-out, and the placement density](runs/floorplan_top.png)
 
-The design is **not signed off**. The partition is signed off: `signoff
-run` gives SIGNOFF PASS for `vrf_partition` (run 17, also with `--release`).
-The top is not: its sign-off run (run 18) passes 28 checks and misses one,
-port skew, by 3.0 ps at one of its 32 port registers (the core reset
-synchronizer's last stage, which ends a scan chain), so its verdict is
-SIGNOFF OPEN with that row in `signoff/pending`, and its `--release` run
-gives SIGNOFF FAIL. The own checks pass except flat timing's segment budgets, which miss
-7 of the bus plan's budgets by 2 to 18 ps while setup and hold are met in
-all four contexts. Every miss is listed under Status below and in
-`signoff/pending`.
+The design is signed off. `make signoff` from a clean checkout of commit
+`5df41b6` (run 20) rebuilt both levels from the RTL and gave SIGNOFF PASS
+for `vrf_partition` and for `vrf_top`, and every own check passed,
+flat timing across both levels included. The `--release` runs on that
+build pass at both levels as well. The testbench's known gaps stand in
+`signoff/pending` as project rows (see Status).
 
 The RTL is frozen at commit `ba30ec0` (Partition, spine and top RTL). The
 partition and die outline are derived from it in the Egilsay-VRF
@@ -29,28 +25,30 @@ specification, section RTL freeze.
 
 ## Release 1.0
 
-Release 1.0 is commit `3210441`; the commit after it only adds the release
-runs' verdicts to this page and to `runs/18_release_1_0.rst`. Its partition is run 17, built with `make
-final-partition` and `make signoff` in a clean clone (commits `fd02c1c` and
-`ba5896e`, which differ only in stages after detailed routing), and its top
-is run 18, built with `make final-top` in a clean clone of commit `6c9a829`
-on run 17's partition build. Both sign-off runs were made with `--record`,
-and the own checks ran on the same build. A single `make signoff` from a
-clean checkout of the release commit was not run; every stage's inputs in
-it equal those of the runs above, so it would rebuild the same databases at
-8 threads. The hand-off views are in `build/handoff/` after `make handoff`
-(see the integration notes).
+Release 1.0 is commit `5df41b6`. Run 20 built it in a clean clone with one
+`make signoff` (2 hours 29 minutes at 8 threads): both levels from the RTL
+to GDS, both sign-off runs and the own checks. It rebuilt partition run 17 byte
+for byte and the routed top of run 19 line for line (equal DEF), and its
+sign-off figures equal those recorded from runs 17 and 19 in
+`runs/signoff.csv`, so the figures below name the runs that first gave
+them. `signoff run --release` then gave SIGNOFF PASS on both
+levels of that build, and `make handoff` wrote the hand-off views and passed
+their check there (see the integration notes). The commits after it change
+only the README, the run records and the documents. An earlier state,
+commit `3210441`, was named release 1.0 while its top (run 18) still missed
+port skew; this release replaces it.
 
 ## Targets and measured results
 
 Partition figures are from run 17 (commit `ba5896e`), top figures from run
-18 (commit `6c9a829`), flat and target-check figures from the own checks on
-that build, unless the row says otherwise.
+19 (the top stages of commit `f53c5f4`, see its record), flat and
+target-check figures from the own checks on that build, unless the row says
+otherwise. Run 20 (commit `5df41b6`, the release) gave the same figures.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 904.22 ps, WNS >= 0 | partition +2.7 ps; top +35.9 ps (sign-off, partitions by their views); flat across both levels +8.2 ps in the worst of the four contexts | runs/17, runs/18 |
-| hold at FF | >= 0 | partition +9.7 ps; top +14.8 ps (sign-off); flat +8.6 ps | runs/17, runs/18 |
+| core clock, setup at SS (0.63 V, 100 C) | 904.22 ps, WNS >= 0 | partition +2.7 ps; top +95.4 ps (sign-off, partitions by their views); flat across both levels +8.2 ps in the worst of the four contexts | runs/17, runs/19, runs/20 |
+| hold at FF | >= 0 | partition +9.7 ps; top +12.1 ps (sign-off); flat +6.3 ps (east outer context) | runs/17, runs/19, runs/20 |
 | sustained permute throughput | >= 1130 Gb/s | 1132.5 Gb/s over the checked steady window (top bench `+test=workload`, sign-off figure `bench_permute_gbps`); the same bench passes on the final netlists (gatesim) | runs/17 |
 | issue register to bank write | at most 8 cycles | 8, printed by both benches on the final netlists (`LATENCY` lines of the gatesim runs `stations` and `lanes`) | runs/14, runs/17 |
 | partition forward register to spine input register | at most 2 cycles | 1 on the full gate-level top of runs 10 and 11, at most 2 by the partition bench on run 17's netlist | runs/14, runs/17 |
@@ -59,14 +57,14 @@ that build, unless the row says otherwise.
 | channels between partitions | at most 10 um | 5.016 um | target checks |
 | sensor keep-out 24 x 30 um, no cells, no M1 to M6 routing | met | 0 cells and 0 wires or vias on M1 to M6 inside the box | target checks |
 | SLVT share of cells | at most 25% | 0% (LVT and RVT only) | target checks |
-| static IR drop per rail | 3% (1.0% partition, 2.0% top) | partition 0.95% VDD, 0.92% VSS; top 0.93% VDD, 1.49% VSS; sum 1.88% VDD, 2.41% VSS | runs/17, runs/18 |
-| clock-pin slew | at most 60 ps | partition 35.8 ps; top 42.2 ps (at TT) | runs/17, runs/18 |
-| clock skew at port registers | sign-off's port skew limit (45.2 ps) | partition 33.4 ps; top 48.2 at one of 32 port registers (the miss below) ps | runs/17, runs/18 |
-| clock balance across levels | `clk` within 25 ps; `ring_clk` ring links within +70 ps (the specification, section Ring clock balance across levels) | `clk` partition registers -5.6 to +5.7 ps from the spine's mean, pins 11.3 ps apart; ring links -32.1 to +18.3 ps | target checks |
+| static IR drop per rail | 3% (1.0% partition, 2.0% top) | partition 0.95% VDD, 0.92% VSS; top 0.93% VDD, 1.51% VSS; sum 1.88% VDD, 2.43% VSS | runs/17, runs/19 |
+| clock-pin slew | at most 60 ps | partition 35.8 ps; top 36.4 ps (at TT) | runs/17, runs/19 |
+| clock skew at port registers | sign-off's port skew limit (45.2 ps) | partition 33.4 ps; top 11.6 ps | runs/17, runs/19 |
+| clock balance across levels | `clk` within 25 ps; `ring_clk` ring links within +70 ps (the specification, section Ring clock balance across levels) | `clk` partition registers -15.3 to -2.6 ps from the spine's mean, pins 12.7 ps apart; ring links -29.9 to +17.2 ps | target checks |
 | coverage | 90% lines and branches | 100% and 100% at both levels | CI, runs/17 |
 | cells per partition (estimate 22,000) | reported | 13,659 at synthesis, 21,034 placed after routing | runs/17 |
-| cells in the top's own logic (estimate 14,000) | reported | 13,421 at synthesis, 19,594 placed after routing | runs/18 |
-| cells in all, with four partitions (estimate about 102,000) | reported | 103,730 placed after routing (4 x 21,034 + 19,594) | target checks |
+| cells in the top's own logic (estimate 14,000) | reported | 13,421 at synthesis, 19,156 placed after routing | runs/19 |
+| cells in all, with four partitions (estimate about 102,000) | reported | 103,292 placed after routing (4 x 21,034 + 19,156) | target checks |
 
 Figures from runs rest on typical-only SRAM views wherever a path crosses a
 macro, and such figures are estimates.
@@ -135,10 +133,10 @@ bad input:
 
 | target | what it checks | result on the release build |
 |---|---|---|
-| `scan-shift-partition`, `scan-shift-top` | every scan chain of the final netlists shifts a pattern through in exactly its length (`tests/scan/`) | passes: both partition chains and all ten top chains (42 s and 79 s) |
+| `scan-shift-partition`, `scan-shift-top` | every scan chain of the final netlists shifts a pattern through in exactly its length (`tests/scan/`) | passes: both partition chains and all ten top chains (47 s and 80 s) |
 | `scan-enable-proof` | with `scan_en` at 0 every scan flip-flop's SE is 0, and each scan input reaches only SI pins, which the func setup exception on the scan inputs rests on (`tools/scan_enable_proof.py`) | passes: 13,786 scan flip-flops and 57 clock gates |
-| `flat-timing` | both levels' netlists with their extracted parasitics in OpenSTA, in all four partition contexts, against the bus plan's segment budgets (`flow/flat_timing.tcl`) | fails: setup +8.2 ps and hold +8.6 ps in all four contexts, 7 segment budgets missed (see Status) |
-| `target-checks` | SLVT share, utilization, channels, keep-out, the sum of both levels' IR drop, the partitions' current at the top, and clock arrival at the partition pins and across levels, with the ring links' limit from the specification (`flow/check_targets.tcl`) | passes: SLVT 0%, utilization 46.32%, channels 5.016 um, keep-out empty, IR sum 1.88% VDD and 2.41% VSS, partition power, clock balance |
+| `flat-timing` | both levels' netlists with their extracted parasitics in OpenSTA, in all four partition contexts, against the bus plan's segment budgets (`flow/flat_timing.tcl`) | passes: setup +8.2 ps and hold +6.3 ps in the worst of the four contexts, every segment budget met (`doc/bus_plan_measured.rst`) |
+| `target-checks` | SLVT share, utilization, channels, keep-out, the sum of both levels' IR drop, the partitions' current at the top, and clock arrival at the partition pins and across levels, with the ring links' limit from the specification (`flow/check_targets.tcl`) | passes: SLVT 0%, utilization 46.32%, channels 5.016 um, keep-out empty, IR sum 1.88% VDD and 2.43% VSS, partition power, clock balance |
 | `xcheck` | no control output of the top is unknown after reset in a four-state Icarus simulation (`tests/xcheck/`) | passes (58 samples) |
 
 ## Status
@@ -146,35 +144,30 @@ bad input:
 Closed: specification and interface, reference model, RTL (frozen), both
 testbenches with coverage and mutants in CI and passing on the gate-level
 netlists, with the two latencies printed and checked there, constraints
-for both modes at both levels, both levels routed to GDS, the partition
-signed off (SIGNOFF PASS, run 17), the ECO round in both final chains, the
-clock trunk with repeaters and one balance target for the spine and the
-partitions, the ring links' clock limit derived and met, the scan
-enable proof for the scan inputs' func exception, the hand-off views with
-their check, the pin orders and the integration notes.
+for both modes at both levels, both levels routed to GDS and signed off
+(SIGNOFF PASS, runs 17 and 19, both again in run 20 from a clean checkout,
+and with `--release`), flat timing and every segment budget of the bus
+plan, the target checks, the ECO round in both final chains, the clock
+trunk with repeaters and one balance target for the spine and the
+partitions, the ring links' clock limit derived and met, the scan enable
+proof for the scan inputs' func exception, the hand-off views with their
+check, the pin orders and the integration notes.
 
-Open, with the runs that describe them (see `signoff/pending`):
+Open, each a project row in `signoff/pending` (keys `tb:`), since the
+sign-off tool accepts one list of open items:
 
-- Top port skew (run 18): 48.2 ps against 45.2 ps at
-  `u_spine.u_core_rst_sync.stage2_reg`, one of 32 port registers. The
-  top's rule for far clock leaves, added in run 18 to close the clock slew
-  of run 17, gave this register a leaf buffer of its own, 62 um from its
-  driver, because it counts a register as facing a port only through its
-  functional ports, and this one faces `scan_out[8]` only. The fix, not yet
-  run, is to count the scan outputs in that rule as the sign-off tool does.
-- Flat segment budgets (run 18): the lane outputs' north strip and top port
-  buffer take 41.9 to 43.6 ps of 40, since the top's port buffer is a
-  BUFx2, while the partition side uses 334 of its 474 ps; the spine output
-  register to the spine pin takes 175.6 of 170 on the return data; and the
-  issue register to the east outer partition's pin takes 468.0 of 450,
-  because `u_spine.flush_q_reg` is placed at x = 177 um, 62 um west of
-  the spine. Setup
-  and hold are met on every one of these paths.
-- The release run (`signoff run --release`) of the top fails on the port
-  skew row above; the partition's passes.
-- Not run: a single `make signoff` from a clean checkout of the release
-  commit (see Release 1.0).
+- The scan shift test simulates the final netlists with zero delay, so
+  hold in `shift` rests on static timing of that mode alone.
+- Combinations that the Interface chapter leaves open are not checked:
+  port A after a commit with permute and no read, commit with permute and
+  write, overrun across a core reset, and parity errors within 12
+  `ring_clk` cycles of a clear.
+- The hop-count node field cannot be told apart from direct addressing at
+  the top's ports; the partition bench checks the decrement.
+- Verilator stops at the first `$error`, so a failing run reports only its
+  first mismatch.
 
-The sign-off tool accepts one list of open items, so the own checks' misses
-and the testbench's known gaps stand in `signoff/pending` as project rows
-(keys `flat:` and `tb:`).
+Known weaknesses, which no check misses: the partition's setup margin at
+sign-off is only 2.7 ps, the worst signal slew at the top is 181.3 ps of
+200 (on the `cmd_flush` broadcast at `u_partition0`), and the SRAM views
+are typical-only, so figures on paths through a macro are estimates.
