@@ -714,6 +714,54 @@ partition's feed points where the top's M7 straps land on its M6 pins, into
 ``signoff/vrf_top.power.toml`` and ``signoff/vrf_partition.power.toml``
 from the top's power grid (``make power-sources``).
 
+Power workload
+--------------
+
+Power and static IR drop are signed off on the block's sustained permute
+rate. The power workload is one operation on every core cycle with ``read``
+and ``permute`` set, each with a new pattern index and a new ``ra`` chosen
+at random, random ``rb`` and ``rd``, and random register contents, while the
+lane clusters drive new random ``laneP_result`` and ``laneP_byte_en`` on
+every cycle and the register ring carries a byte on every ``ring_clk``
+cycle. At the top the ring loads one pattern row into each partition's
+staging register and then carries status reads. The partition's testbench
+sends one row to its own node and then rows for the other partitions and
+status reads. No commit is issued inside the window, and the staged rows
+are committed and checked after it.
+
+No legal sustained mix draws more, for the following reasons.
+
+* An operation with ``read`` and ``permute`` uses every clocked resource of
+  the core pipeline on every cycle: both bank copies are read, the pattern
+  store is read, all 13 network stages switch, the forward, spine and return
+  registers load, both operand ports change, and a 1024-bit result is
+  written with its bypass register at E8.
+* ``write`` adds nothing to a permute, because the permute's result is
+  written and the lane result is ignored. The lane result registers are
+  clocked only for a write without ``permute``, which costs the cycle's
+  permute and drives no network stage.
+* ``commit`` with ``permute`` cancels the permute. A commit without it
+  writes one staged row in place of a pattern read and leaves the network
+  idle. Each partition stages at most one row between commits, so commits
+  are rare in any sustained mix.
+* The ring cannot carry more than one byte per ``ring_clk`` cycle, and a
+  partition collects at most one row between commits.
+
+Register contents and patterns are random, so a data bit toggles on half
+of the cycles, as it does for sampled signal data. A data pattern that
+inverts every bit on every cycle would draw more in the datapath, and the
+workload does not cover it.
+
+The window starts at the clock edge at which the first permute of the
+steady run writes back, so that every stage of the pipeline is busy, and
+ends one cycle after the issue of its last permute. It holds 2,040 of the
+run's 2,048 permute cycles, and the testbenches fail a window of fewer than
+2,000. Both testbenches print its first and last edge in ns as the figures
+``power_from_ns`` and ``power_to_ns``, and check that every cycle inside it
+issues a read with a permute and that the ring strobe never drops. The top
+takes the window from its run ``workload`` and the partition from its run
+``permute``. Power and IR at both levels are taken over this window.
+
 Sizing
 ------
 

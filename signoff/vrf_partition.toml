@@ -28,6 +28,12 @@ sdc = ["flow/sdc/vrf_partition_shift.sdc"]
 macro_mw.fakeregfile_64x64 = 1.2
 macro_mw.fakeram_256x128 = 2.0
 
+# the steady window of the sustained permute rate (Egilsay-VRF
+# specification, section Power workload)
+workload = "test=permute,seed=3"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

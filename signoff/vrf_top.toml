@@ -29,6 +29,13 @@ sdc = ["flow/sdc/vrf_top_func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/vrf_top_shift.sdc"]
 
+# the steady window of the sustained permute rate (Egilsay-VRF
+# specification, section Power workload)
+[power]
+workload = "test=workload,seed=1"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 # operation bits 47:30 are reserved and ignored (Interface chapter, section
 # Operation format)
 [[allow]]
