@@ -209,6 +209,7 @@ signoff: final-partition final-top
 	timeout $(SIGNOFF_TIMEOUT) signoff run signoff/vrf_partition.toml --out $(BUILD)/signoff/vrf_partition $(SIGNOFF_ARGS) || status=1; \
 	timeout $(SIGNOFF_TIMEOUT) signoff run signoff/vrf_top.toml --out $(BUILD)/signoff/vrf_top $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) power-density || status=1; \
 	exit $$status
 
 # own checks of what the sign-off tool does not judge
