@@ -1,4 +1,6 @@
 name,figure,value
+vrf_partition,bench_power_from_ns,26266.4
+vrf_partition,bench_power_to_ns,28111
 vrf_partition,cell_area_um2,2629.82
 vrf_partition,core_area_um2,14561.3
 vrf_partition,die_area_um2,14640.4
@@ -7,12 +9,14 @@ vrf_partition,exceptions,11
 vrf_partition,hold_slack_ns,0.009655
 vrf_partition,max_delays_ns,10.9042
 vrf_partition,period_ns,0.90422
-vrf_partition,power_mw,75.6526
+vrf_partition,power_mw,89.178
 vrf_partition,setup_slack_ns,0.002708
 vrf_partition,synth_cells,13659
 vrf_partition,timed_endpoints,17058
 vrf_partition,wire_length_um,286821
 vrf_top,bench_permute_gbps,1132.5
+vrf_top,bench_power_from_ns,42248.6
+vrf_top,bench_power_to_ns,44093.2
 vrf_top,cell_area_um2,2431.87
 vrf_top,core_area_um2,76777.5
 vrf_top,die_area_um2,77129.8
@@ -21,7 +25,7 @@ vrf_top,exceptions,19
 vrf_top,hold_slack_ns,0.012083
 vrf_top,max_delays_ns,10.9042
 vrf_top,period_ns,0.90422
-vrf_top,power_mw,311.065
+vrf_top,power_mw,374.31
 vrf_top,setup_slack_ns,0.095422
 vrf_top,synth_cells,13421
 vrf_top,timed_endpoints,18062
