@@ -361,6 +361,8 @@ pitch) are pins as well. M8 and M9 carry no signals.
 The static IR drop limit of 3% per rail is shared as 2.0% at the top and
 1.0% in each partition, measured from the block's M9 pins. The chip must
 hold its own drop up to those pins within its own budget, outside these 3%.
+The drop is taken at the sustained permute rate (the specification, section
+Power workload).
 
 .. list-table::
    :header-rows: 1
@@ -370,20 +372,69 @@ hold its own drop up to those pins within its own budget, outside these 3%.
      - VSS
      - run
    * - top (limit 2.0%)
-     - 0.93%
-     - 1.51%
-     - top run 19
+     - 1.09%
+     - 1.49%
+     - run 21
    * - partition (limit 1.0%)
-     - 0.95%
-     - 0.92%
-     - partition run 17
+     - 0.96%
+     - 0.94%
+     - run 21
    * - sum (limit 3%)
-     - 1.88%
+     - 2.05%
      - 2.43%
-     - target checks, top run 19
+     - target checks, run 21
 
-In the sign-off power run of the testbench workload at TT the block draws
-311.1 mW, of which 302.6 mW in the four partitions (top run 19).
+At the sustained rate, one read and one permute on every cycle with a new
+pattern each time and the ring at its full byte rate, the block draws
+374.3 mW at TT (run 21). Release 1.0 gave lower figures because its windows
+held start-up and idle time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - sustained rate (run 21)
+     - release 1.0 windows (run 20)
+   * - standard cells of one partition
+     - 20.5 mW
+     - 7.2 mW
+   * - macros of one partition, stated draw
+     - 13.6 mW
+     - 13.6 mW
+   * - macros of one partition, placeholder Liberty
+     - 55.1 mW
+     - 54.9 mW
+   * - one partition
+     - 89.2 mW
+     - 75.7 mW
+   * - the top's own standard cells
+     - 17.6 mW
+     - 8.5 mW
+   * - block
+     - 374.3 mW
+     - 311.1 mW
+
+The release 1.0 windows were the partition bench's ``stations`` run
+(14,071 ns) and the whole top ``workload`` run (43,773 ns), of which the
+steady permutes were about 4%. The stated macro draw is 1.2 mW for each
+``fakeregfile_64x64`` and 2.0 mW for each ``fakeram_256x128``. The sign-off
+tool adds the internal, switching and leakage power of the kit's placeholder
+macro Liberty on top (6.1 mW for each ``fakeregfile_64x64`` and 3.2 mW for
+each ``fakeram_256x128`` at this clock), so 220 mW of the block's 374 mW
+rests on that placeholder data. The chip should replace it with the real
+memories' figures.
+
+Power density peaks at 3,122 W/cm2 on the ``fakeregfile_64x64`` banks in
+the north part of every partition, where the placeholder Liberty power is
+spread over each macro's area (run 21). Within a partition, outside the
+macros, the densest bin is 2,870 W/cm2 in the channels between the bank
+pairs, where the banks' clock buffers stand (2 um bins). In the top's own
+logic the densest bin is 1,314 W/cm2 at the clock trunk root on the die's
+south edge (x 266, y 2 um, 4 um bins). The sensor keep-out itself holds no
+cells. The hottest bin within 10 um of it draws 310 W/cm2 and within 20 um
+833 W/cm2, both spine logic to its north-east, and the nearest bank at 90%
+of the peak or more is 29.7 um away in partition 2. The record of run 21
+shows both levels' maps, drawn by ``make power-density``.
 
 Timing models
 -------------

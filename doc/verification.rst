@@ -20,7 +20,9 @@ Top-level runs
    * - ``workload``
      - 16 or more patterns loaded over the ring, then one permute every cycle
        with a new pattern and source each cycle, every result read back and
-       checked; prints ``FIGURE permute_gbps`` over the steady window
+       checked; prints ``FIGURE permute_gbps`` over the steady window and
+       the power window's edges; a row staged in every partition during the
+       window is committed and checked after it
    * - ``lanes``
      - both read ports, byte-masked lane writes, reads 4 to 7 cycles after a
        write, read with permute, permute with write
@@ -42,6 +44,46 @@ Top-level runs
 
 The workload run measured 1132.5 Gb/s on the RTL (signoff bench figure
 ``bench_permute_gbps``), against at least 1130.
+
+Power window
+------------
+
+Power and IR drop are signed off over the window that the specification
+defines in section Power workload. The top takes it from run ``workload``,
+the partition from run ``permute``, which loads 48 patterns and runs the
+window before its random traffic. Every operation in the window is checked
+as in the rest of the run, and after it the row that the ring staged is
+committed and a permute with it is checked.
+
+Each bench fails the run when the window holds fewer than 2,000 core
+cycles, when an edge inside it lacks an accepted read with permute behind
+the eight (partition: seven) before it, each with a new ``ra`` and pattern,
+or when the ring strobe is 0 on a ``ring_clk`` edge inside it. Scratch
+copies failed as they should with a window of 1,024 permutes, with one
+operation without permute, and with a gap in the ring traffic, at both
+levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench run
+     - window (ns, RTL)
+     - core cycles
+     - ring bytes
+   * - top ``workload`` seed 1
+     - 42,248.6 to 44,093.2
+     - 2,040
+     - 185
+   * - partition ``permute`` seed 3
+     - 26,266.4 to 28,111.0
+     - 2,040
+     - 184
+
+On the final netlist the gate-level power run finds its own window, since
+its random starts move the traffic (partition 26,336.9 to 28,181.6 ns in
+run 21). Not checked: that ``rb``, ``rd`` and the lane inputs are random
+(they are drawn at random, but no check looks at them), and a few ring
+bytes that fall just before the window's first edge.
 
 Stations
 --------
@@ -170,3 +212,5 @@ Known gaps
   the top's ports. The partition bench checks the decrement.
 - Verilator stops at the first ``$error``, so a failing run reports only its
   first mismatch.
+- The power window uses random data. A pattern that inverts every data bit
+  on every cycle would draw more, and no run measures it.

@@ -70,3 +70,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 20,2026-12-26,vrf_partition,signoff,2.7,0.0,9.7,,0,2629.8,release 1.0: one make signoff in a clean clone of 5df41b6 (8951 s); every partition database equal to run 17's; SIGNOFF PASS: 28 passed with the record compared; --release SIGNOFF PASS
 20,2026-12-26,vrf_top,signoff,95.4,0.0,12.1,,0,2431.9,release 1.0: routed top equal to run 19's (DEF); SIGNOFF PASS: 29 passed with the record compared; --release SIGNOFF PASS
 20,2026-12-26,flat,final,8.2,0.0,6.3,,,,release 1.0 own checks: flat timing with 0 segment budgets missed; scan shift; scan enable proof; target checks; four-state all pass
+21,2026-12-26,vrf_partition,signoff,2.7,0.0,9.7,,0,2629.8,sign-off on the run 20 layout with the sustained-rate power window (2040 cycles of read and permute): 89.18 mW; IR 0.956% VDD 0.938% VSS; SIGNOFF PASS (27 passed) with --record
+21,2026-12-26,vrf_top,signoff,95.4,0.0,12.1,,0,2431.9,sign-off on the run 20 layout with the sustained-rate power window: 374.31 mW; IR 1.091% VDD 1.495% VSS; sum 2.047% VDD 2.433% VSS; SIGNOFF PASS (28 passed) with --record
