@@ -688,14 +688,16 @@ partitions and 13.6% over the die.
 
 The limit of 3% static IR drop per rail is split as 1.0% in a partition
 and 2.0% at the top, since the drops of the two levels add. The drop is
-computed with 1.2 mW per ``fakeregfile_64x64`` and 2.0 mW per
-``fakeram_256x128``. A partition's drop is computed with its supply fed
+computed with a stated draw of 1.2 mW per ``fakeregfile_64x64`` and 2.0 mW
+per ``fakeram_256x128``, to which the sign-off tool adds the power of the
+kit's placeholder macro Liberty (about 6.1 and 3.2 mW at this clock). A partition's drop is computed with its supply fed
 only where the top's M7 straps land on its M6 pins, so the drop along M6
 between straps is counted. The M7 power pitch over the partitions is set
 from that budget and leaves M7 tracks for top signals.
 
 The top's IR run loads each partition with its measured power, macros
-included. The macros alone are 8 x 1.2 + 2 x 2.0 = 13.6 mW per partition.
+included. The stated macro draw is 8 x 1.2 + 2 x 2.0 = 13.6 mW per
+partition, and the placeholder Liberty adds about 55 mW.
 The sign-off tool takes a hardened block's power from the block's own
 sign-off run unless a figure is given, so each partition instance draws the
 power of the partition's workload. The own target check fails the top when

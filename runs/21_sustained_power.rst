@@ -145,6 +145,11 @@ for reference only::
 The top's densest M6 and M6-M7 currents are on partition pin shapes, where
 the model feeds a partition's whole current in at the pins' centres.
 
+The bench, coverage and mutant checks lost nothing to the new window (the
+sign-off figures before and after at both levels): lines 100% (168 of 168
+in the partition, 221 of 221 at the top), branches 100% (71 of 71, 97 of
+97), and 28 of 30 mutants killed at each level, with the same survivors.
+
 Target checks on the same build pass (IR sum above, the partitions'
 current at the top 356.712 mW against 356.712 expected, and the rest
 unchanged from run 20).
