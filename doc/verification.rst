@@ -151,7 +151,7 @@ Gate-level runs
 
 The sign-off tool's gatesim check runs every bench run on the synthesized
 and on the final netlist, from three random starts and from all ones; at
-the top the partitions are simulated from their RTL. In run 20, the release,
+the top the partitions are simulated from their RTL. In runs 20 and 22, releases 1.0 and 1.1,
 all 24 runs passed at each level. Both benches print the pipeline's latencies as
 ``LATENCY`` lines and fail when one exceeds its limit. On the final
 partition netlist the ``stations`` run prints::

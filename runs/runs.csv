@@ -72,3 +72,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 20,2026-12-26,flat,final,8.2,0.0,6.3,,,,release 1.0 own checks: flat timing with 0 segment budgets missed; scan shift; scan enable proof; target checks; four-state all pass
 21,2026-12-26,vrf_partition,signoff,2.7,0.0,9.7,,0,2629.8,sign-off on the run 20 layout with the sustained-rate power window (2040 cycles of read and permute): 89.18 mW; IR 0.956% VDD 0.938% VSS; SIGNOFF PASS (27 passed) with --record
 21,2026-12-26,vrf_top,signoff,95.4,0.0,12.1,,0,2431.9,sign-off on the run 20 layout with the sustained-rate power window: 374.31 mW; IR 1.091% VDD 1.495% VSS; sum 2.047% VDD 2.433% VSS; SIGNOFF PASS (28 passed) with --record
+22,2026-12-27,vrf_partition,signoff,2.7,0.0,9.7,,0,2629.8,release 1.1: one make signoff in a clean clone of 1e5cd68 (8973 s) with the lock beside it; DEF equal to run 20's; SIGNOFF PASS: 29 passed with the lock and record compared; --release SIGNOFF PASS
+22,2026-12-27,vrf_top,signoff,95.4,0.0,12.1,,0,2431.9,release 1.1: routed top equal to run 20's (DEF); 374.31 mW; SIGNOFF PASS: 30 passed with the lock and record compared; --release SIGNOFF PASS
+22,2026-12-27,flat,final,8.2,0.0,6.3,,,,release 1.1 own checks: flat timing 0 misses; scan shift; scan enable proof; target checks with IR sum 2.047% VDD 2.433% VSS; four-state; power density maps all pass

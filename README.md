@@ -12,16 +12,48 @@ register ring node.
 
 ![floorplan of the top level, run 20: the four partitions, the spine with its side columns of input (green) and output (magenta) registers, the sensor keep-out, and the placement density](runs/floorplan_top.png)
 
-The design is signed off. `make signoff` from a clean checkout of commit
-`5df41b6` (run 20) rebuilt both levels from the RTL and gave SIGNOFF PASS
-for `vrf_partition` and for `vrf_top`, and every own check passed,
-flat timing across both levels included. The `--release` runs on that
-build pass at both levels as well. The testbench's known gaps stand in
-`signoff/pending` as project rows (see Status).
+The design is signed off at its targets, with power and static IR drop at
+the sustained permute rate. `make signoff` from a clean checkout of commit
+`1e5cd68` (run 22) rebuilt both levels from the RTL and gave SIGNOFF PASS
+for `vrf_partition` and for `vrf_top`, with the locked limits compared, and
+every own check passed, flat timing across both levels and the IR sum
+included. The `--release` runs on that build pass at both levels as well.
+The testbench's known gaps stand in `signoff/pending` as project rows (see
+Status).
 
 The RTL is frozen at commit `ba30ec0` (Partition, spine and top RTL). The
 partition and die outline are derived from it in the Egilsay-VRF
 specification, section RTL freeze.
+
+## Release 1.1
+
+Release 1.1 is commit `1e5cd68`. It signs off power and static IR drop
+over the window that the specification defines in section Power workload:
+2,040 cycles of a read and a permute on every cycle, each with a new
+pattern, with the register ring at its full byte rate. The RTL, the layout,
+the outline and the pins are those of release 1.0. The changes are the
+power window in both testbenches and sign-off configurations, the recorded
+figures, and the power density maps (`make power-density`).
+
+Run 21 signed off both levels on the release 1.0 layout with the new window
+and recorded its figures. Run 22 built commit `1e5cd68` in a clean clone
+with one `make signoff` (2 hours 30 minutes at 8 threads): both levels
+from the RTL to GDS, both sign-off runs with the record compared, the own checks and
+the power density maps. Its layout equals release 1.0's (equal DEF at both
+levels), and every sign-off figure equals run 21's, so the record check
+passed. `signoff run --release` then gave SIGNOFF PASS on both levels of
+that build, and `make handoff` passed its check there. The commits after
+it change only the README, the run records and the documents.
+
+| figure | release 1.1 (sustained rate) | run, commit |
+|---|---|---|
+| partition power at TT | 89.18 mW: standard cells 20.47 (clock 2.76, sequential 5.20, combinational 12.50), macros 68.71 (13.6 stated, 55.11 placeholder Liberty) | run 21 (`074aa53` on the 1.0 layout), run 22 (`1e5cd68`) |
+| top power at TT | 374.31 mW: the top's own cells 17.60 (clock 2.22, sequential 6.15, combinational 9.23), four partitions 356.71 | run 21, run 22 |
+| annotated pins | 100% of 63,502 (partition) and of 64,428 (top) | run 21, run 22 |
+| IR drop, partition (limit 1.0%) | VDD 0.956%, VSS 0.938% | run 21, run 22 |
+| IR drop, top (limit 2.0%) | VDD 1.091%, VSS 1.495% | run 21, run 22 |
+| IR drop, sum (limit 3%) | VDD 2.047%, VSS 2.433% | target checks, run 21, run 22 |
+| power density peak | 3,122 W/cm2 on the bank macros; 29.7 um from the sensor keep-out at the nearest; the keep-out's bins at most 6 W/cm2 | `make power-density`, run 21 |
 
 ## Release 1.0
 
@@ -30,20 +62,32 @@ Release 1.0 is commit `5df41b6`. Run 20 built it in a clean clone with one
 to GDS, both sign-off runs and the own checks. It rebuilt partition run 17 byte
 for byte and the routed top of run 19 line for line (equal DEF), and its
 sign-off figures equal those recorded from runs 17 and 19 in
-`runs/signoff.csv`, so the figures below name the runs that first gave
-them. `signoff run --release` then gave SIGNOFF PASS on both
+`runs/signoff.csv` at the time, so the figures below name the runs that
+first gave them. `signoff run --release` then gave SIGNOFF PASS on both
 levels of that build, and `make handoff` wrote the hand-off views and passed
-their check there (see the integration notes). The commits after it change
-only the README, the run records and the documents. An earlier state,
-commit `3210441`, was named release 1.0 while its top (run 18) still missed
-port skew; this release replaces it.
+their check there (see the integration notes). An earlier state, commit
+`3210441`, was named release 1.0 while its top (run 18) still missed port
+skew; release 1.0 replaced it.
+
+Release 1.0 took power from other windows: the partition from its bench's
+first run (`stations`, 14,071 ns of station probes and partial traffic)
+and the top from its whole `workload` run (43,773 ns, of which the steady
+permutes were about 4%). There the partition drew 75.65 mW (standard
+cells 7.17, macros 68.48, of which 13.6 stated and 54.88 placeholder
+Liberty) and the top 311.07 mW (its own cells 8.45, four partitions
+302.61), and the IR drop was 0.954% VDD and 0.92% VSS in the partition,
+0.93% VDD and 1.51% VSS at the top, 1.88% VDD and 2.43% VSS in sum (runs 17
+and 19). Release 1.1 replaces these figures.
 
 ## Targets and measured results
 
 Partition figures are from run 17 (commit `ba5896e`), top figures from run
 19 (the top stages of commit `f53c5f4`, see its record), flat and
 target-check figures from the own checks on that build, unless the row says
-otherwise. Run 20 (commit `5df41b6`, the release) gave the same figures.
+otherwise. Run 20 (commit `5df41b6`, release 1.0) gave the same figures.
+Power and IR drop are from run 21 (the bench and configuration of commit
+`074aa53` on the release 1.0 layout) and run 22 (commit `1e5cd68`, release
+1.1).
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -57,7 +101,8 @@ otherwise. Run 20 (commit `5df41b6`, the release) gave the same figures.
 | channels between partitions | at most 10 um | 5.016 um | target checks |
 | sensor keep-out 24 x 30 um, no cells, no M1 to M6 routing | met | 0 cells and 0 wires or vias on M1 to M6 inside the box | target checks |
 | SLVT share of cells | at most 25% | 0% (LVT and RVT only) | target checks |
-| static IR drop per rail | 3% (1.0% partition, 2.0% top) | partition 0.95% VDD, 0.92% VSS; top 0.93% VDD, 1.51% VSS; sum 1.88% VDD, 2.43% VSS | runs/17, runs/19 |
+| static IR drop per rail, at the sustained permute rate | 3% (1.0% partition, 2.0% top) | partition 0.956% VDD, 0.938% VSS; top 1.091% VDD, 1.495% VSS; sum 2.047% VDD, 2.433% VSS | runs/21, runs/22 |
+| power at the sustained permute rate, TT | reported | partition 89.18 mW, top 374.31 mW (see Release 1.1 for the parts) | runs/21, runs/22 |
 | clock-pin slew | at most 60 ps | partition 35.8 ps; top 36.4 ps (at TT) | runs/17, runs/19 |
 | clock skew at port registers | sign-off's port skew limit (45.2 ps) | partition 33.4 ps; top 11.6 ps | runs/17, runs/19 |
 | clock balance across levels | `clk` within 25 ps; `ring_clk` ring links within +70 ps (the specification, section Ring clock balance across levels) | `clk` partition registers -15.3 to -2.6 ps from the spine's mean, pins 12.7 ps apart; ring links -29.9 to +17.2 ps | target checks |
@@ -78,7 +123,7 @@ macro, and such figures are estimates.
 | `model/` | the SystemVerilog reference model |
 | `tb/` | the top-level and partition testbenches |
 | `tests/` | pattern rows for the FFT bit reversal and the NR polar sub-block interleaver, the four-state check and the scan shift test |
-| `tools/` | the pattern generator and the report readers of the own checks |
+| `tools/` | the pattern generator, the report readers of the own checks and the power density map |
 | `flow/` | Yosys and OpenROAD scripts by stage, settings by stage, SDC by level and mode, the flat timing script |
 | `mk/` | make fragments for CI and the own checks |
 | `signoff/` | sign-off configurations, the locked limits, the generated supply feed points and the pending list |
@@ -111,6 +156,7 @@ content of its inputs changes.
 | `make handoff` | the hand-off views in `build/handoff/` with their check (see the integration notes) |
 | `make pin-order` | the decoder's and the lane clusters' pin orders in `doc/pin_order/` |
 | `make pictures` | the floorplan pictures of both levels in `build/pictures/` |
+| `make power-density` | power density maps of both levels from the sign-off runs' per-instance power, with the peak bins and their distance to the sensor keep-out, in `build/pictures/` (also run by `make signoff`) |
 | `make own-checks` | the project's own checks below |
 
 Both levels' final chains run an ECO round between detailed routing and
@@ -136,7 +182,7 @@ bad input:
 | `scan-shift-partition`, `scan-shift-top` | every scan chain of the final netlists shifts a pattern through in exactly its length (`tests/scan/`) | passes: both partition chains and all ten top chains (47 s and 80 s) |
 | `scan-enable-proof` | with `scan_en` at 0 every scan flip-flop's SE is 0, and each scan input reaches only SI pins, which the func setup exception on the scan inputs rests on (`tools/scan_enable_proof.py`) | passes: 13,786 scan flip-flops and 57 clock gates |
 | `flat-timing` | both levels' netlists with their extracted parasitics in OpenSTA, in all four partition contexts, against the bus plan's segment budgets (`flow/flat_timing.tcl`) | passes: setup +8.2 ps and hold +6.3 ps in the worst of the four contexts, every segment budget met (`doc/bus_plan_measured.rst`) |
-| `target-checks` | SLVT share, utilization, channels, keep-out, the sum of both levels' IR drop, the partitions' current at the top, and clock arrival at the partition pins and across levels, with the ring links' limit from the specification (`flow/check_targets.tcl`) | passes: SLVT 0%, utilization 46.32%, channels 5.016 um, keep-out empty, IR sum 1.88% VDD and 2.43% VSS, partition power, clock balance |
+| `target-checks` | SLVT share, utilization, channels, keep-out, the sum of both levels' IR drop, the partitions' current at the top, and clock arrival at the partition pins and across levels, with the ring links' limit from the specification (`flow/check_targets.tcl`) | passes: SLVT 0%, utilization 46.32%, channels 5.016 um, keep-out empty, IR sum 2.047% VDD and 2.433% VSS, partition power, clock balance |
 | `xcheck` | no control output of the top is unknown after reset in a four-state Icarus simulation (`tests/xcheck/`) | passes (58 samples) |
 
 ## Status
@@ -151,7 +197,9 @@ plan, the target checks, the ECO round in both final chains, the clock
 trunk with repeaters and one balance target for the spine and the
 partitions, the ring links' clock limit derived and met, the scan enable
 proof for the scan inputs' func exception, the hand-off views with their
-check, the pin orders and the integration notes.
+check, the pin orders and the integration notes, and power and static IR
+drop at the sustained permute rate with both levels' power density maps
+(release 1.1).
 
 Open, each a project row in `signoff/pending` (keys `tb:`), since the
 sign-off tool accepts one list of open items:
@@ -170,4 +218,10 @@ sign-off tool accepts one list of open items:
 Known weaknesses, which no check misses: the partition's setup margin at
 sign-off is only 2.7 ps, the worst signal slew at the top is 181.3 ps of
 200 (on the `cmd_flush` broadcast at `u_partition0`), and the SRAM views
-are typical-only, so figures on paths through a macro are estimates.
+are typical-only, so figures on paths through a macro are estimates. The
+power window uses random data, so a pattern that inverts every data bit on
+every cycle would draw more than the signed-off figure. The IR drop margin
+is 0.044 points in the partition (VDD 0.956% of 1.0%) and 0.57 points in
+the sum (VSS 2.433% of 3%). Of the block's 374.3 mW, 220 mW is the kit's
+placeholder macro Liberty, which the sign-off tool adds to the stated
+macro draw.
