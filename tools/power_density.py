@@ -152,6 +152,9 @@ def main():
     parser.add_argument("--floor", type=float, default=10.0, help="lowest density of the colour scale, W/cm2")
     parser.add_argument("--pixels", type=int, default=800, help="width of the map in pixels")
     parser.add_argument("--title", required=True)
+    parser.add_argument("--font", default="/usr/share/fonts/truetype/dejavu/DejaVuSans.ttf",
+                        help="TrueType font of the labels (Debian package fonts-dejavu-core); ImageMagick "
+                        "has no default font on every machine")
     parser.add_argument("--png", required=True)
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
@@ -264,8 +267,11 @@ def main():
         handle.write(f"P6 {width} {height + margin} 255\n".encode())
         handle.write(canvas.tobytes())
     high = max(peak, args.floor * 10)
+    if not os.path.isfile(args.font):
+        os.remove(base + ".ppm")
+        sys.exit(f"power_density: the label font {args.font} is missing (Debian package fonts-dejavu-core)")
     command = [
-        "convert", base + ".ppm", "-fill", "black", "-pointsize", "13",
+        "convert", base + ".ppm", "-font", args.font, "-fill", "black", "-pointsize", "13",
         "-annotate", f"+10+{height + 32}", f"{args.title}: W/cm2 per {args.bin:g} um bin, log scale",
         "-annotate", f"+10+{height + 74}", f"{args.floor:.0f}",
         "-annotate", f"+{width // 2 - 30}+{height + 74}", f"{high:.0f}",

@@ -45,6 +45,17 @@ passed. `signoff run --release` then gave SIGNOFF PASS on both levels of
 that build, and `make handoff` passed its check there. The commits after
 it change only the README, the run records and the documents.
 
+A later reproduction built commit `1a07bad` (release 1.1 with these
+documents) by one `make signoff` from a clean checkout on another machine.
+Both sign-off runs passed with the lock and record compared (29 and 30
+passed), every own check passed and every figure equalled run 22's, but
+`make signoff` stopped after 2 hours 7 minutes at the power density
+pictures: that machine's ImageMagick had no default font, and `convert
+-annotate` failed with "unable to read font". Release 1.1's release
+command is therefore not reproducible as it was documented. Since release
+1.2 the pictures name their font and the required tools list it (see
+Building and testing).
+
 | figure | release 1.1 (sustained rate) | run, commit |
 |---|---|---|
 | partition power at TT | 89.18 mW: standard cells 20.47 (clock 2.76, sequential 5.20, combinational 12.50), macros 68.71 (13.6 stated, 55.11 placeholder Liberty) | run 21 (`074aa53` on the 1.0 layout), run 22 (`1e5cd68`) |
@@ -168,8 +179,12 @@ checks the result (`runs/13_partition_eco.rst`).
 
 Required tools: `signoff` (the sign-off command, installed on the build
 machine), Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus
-Verilog, KLayout, Python 3, ImageMagick (`convert`, for the pictures), and
-the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
+Verilog, KLayout, Python 3 with NumPy, ImageMagick (`convert`) and the
+DejaVu Sans font (`/usr/share/fonts/truetype/dejavu/DejaVuSans.ttf`, Debian
+package `fonts-dejavu-core`) for the pictures' labels, and the ASAP7
+platform under `$FLOW_HOME/platforms/asap7`. ImageMagick has no default
+font on every machine, so the power density maps name the font, and `make
+power-density` stops with the font's path and package where it is missing.
 
 ### Own checks
 
