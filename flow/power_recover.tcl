@@ -56,6 +56,20 @@ proc rvt_count {} {
   return $count
 }
 
+# a twin on the platform's dont-use list stays out: among them the RVT
+# XOR2 and XNOR2, whose fast view lacks arcs, so that hold through them
+# would go unchecked (flow/settings/platform.tcl)
+proc barred {name} {
+  global dont_use_cells
+  foreach pattern $dont_use_cells {
+    # scan flip-flops and clock gates are barred from synthesis only: the
+    # flow puts them in itself
+    if {$pattern in {SDF* ICG*}} { continue }
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
 # instance names as keys: the database escapes the brackets of the
 # netlist's names, the timer does not
 proc plain {name} {
@@ -163,7 +177,7 @@ proc rescue_cells {target} {
         set master [[$inst getMaster] getName]
         if {![string match *_ASAP7_75t_R $master] || [string match HB* $master]} { continue }
         set twin [[ord::get_db] findMaster "[string range $master 0 end-1]L"]
-        if {$twin eq "NULL"} { continue }
+        if {$twin eq "NULL" || [barred [$twin getName]]} { continue }
         dict set cells $name [list $inst $twin [$inst getMaster]]
       }
     }
@@ -231,7 +245,7 @@ foreach inst [$block getInsts] {
   if {[dict exists $clock_cells [plain [$inst getName]]] || [is_interface_cell $inst]} { continue }
   if {[dict exists $rescued [plain [$inst getName]]]} { continue }
   set twin [$db findMaster "[string range $master 0 end-1]R"]
-  if {$twin eq "NULL"} { continue }
+  if {$twin eq "NULL" || [barred [$twin getName]]} { continue }
   lappend candidates [list $inst $twin [$inst getMaster]]
 }
 puts "candidates: [llength $candidates] LVT cells outside the clock network and the interface"
