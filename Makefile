@@ -113,15 +113,12 @@ $(eval $(call stage,partition,vrf_partition,10_grt,$(P)/9_cts.odb,flow/global_ro
 $(eval $(call stage,partition,vrf_partition,11_route,$(P)/10_grt.odb,flow/detail_route.tcl,detail-route,$(LATE_SETTINGS)))
 # the ECO round on the routed partition: its own extraction, repair of slew,
 # setup and hold on it with the changed nets estimated, a new route of the
-# nets that changed, and an extraction that fails on any net without wire;
-# then power recovery by threshold swaps on the extracted database, which
-# changes no wire
+# nets that changed, and an extraction that fails on any net without wire
 $(eval $(call stage,partition,vrf_partition,12_extract,$(P)/11_route.odb,flow/extract.tcl,extract,$(LATE_SETTINGS)))
 $(eval $(call stage,partition,vrf_partition,13_eco,$(P)/12_extract.odb,flow/eco.tcl,eco,$(LATE_SETTINGS)))
 $(eval $(call stage,partition,vrf_partition,14_eco_extract,$(P)/13_eco.odb,flow/extract.tcl,eco-extract,$(LATE_SETTINGS)))
-$(eval $(call stage,partition,vrf_partition,15_recover,$(P)/14_eco_extract.odb,flow/power_recover.tcl,power-recover,$(LATE_SETTINGS)))
-$(eval $(call stage,partition,vrf_partition,16_fill,$(P)/15_recover.odb,flow/fill.tcl,fill,$(LATE_SETTINGS)))
-$(eval $(call stage,partition,vrf_partition,final,$(P)/16_fill.odb,flow/final.tcl,final-odb,$(LATE_SETTINGS)))
+$(eval $(call stage,partition,vrf_partition,15_fill,$(P)/14_eco_extract.odb,flow/fill.tcl,fill,$(LATE_SETTINGS)))
+$(eval $(call stage,partition,vrf_partition,final,$(P)/15_fill.odb,flow/final.tcl,final-odb,$(LATE_SETTINGS)))
 $(eval $(call gds,partition,vrf_partition,$(KIT_GDS)))
 
 # top, with the partition read as a block from its routed views
@@ -141,9 +138,8 @@ $(eval $(call stage,top,vrf_top,11_route,$(T)/10_grt.odb,flow/detail_route.tcl,d
 $(eval $(call stage,top,vrf_top,12_extract,$(T)/11_route.odb,flow/extract.tcl,extract,$(LATE_SETTINGS)))
 $(eval $(call stage,top,vrf_top,13_eco,$(T)/12_extract.odb,flow/eco.tcl,eco,$(LATE_SETTINGS)))
 $(eval $(call stage,top,vrf_top,14_eco_extract,$(T)/13_eco.odb,flow/extract.tcl,eco-extract,$(LATE_SETTINGS)))
-$(eval $(call stage,top,vrf_top,15_recover,$(T)/14_eco_extract.odb,flow/power_recover.tcl,power-recover,$(LATE_SETTINGS)))
-$(eval $(call stage,top,vrf_top,16_fill,$(T)/15_recover.odb,flow/fill.tcl,fill,$(LATE_SETTINGS)))
-$(eval $(call stage,top,vrf_top,final,$(T)/16_fill.odb,flow/final.tcl,final-odb,$(LATE_SETTINGS)))
+$(eval $(call stage,top,vrf_top,15_fill,$(T)/14_eco_extract.odb,flow/fill.tcl,fill,$(LATE_SETTINGS)))
+$(eval $(call stage,top,vrf_top,final,$(T)/15_fill.odb,flow/final.tcl,final-odb,$(LATE_SETTINGS)))
 $(eval $(call gds,top,vrf_top,$(KIT_GDS) $(P)/final.gds,$(P)/views/vrf_partition.lef))
 
 # the top's floorplan waits for the partition's views, so its stage list

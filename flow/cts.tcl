@@ -187,7 +187,7 @@ report_worst_slack -min
 repair_design -max_utilization $repair_max_utilization -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
 repair_timing -setup -skip_buffer_removal -setup_margin $cts_setup_margin_pct -max_utilization $repair_max_utilization
 unset_case_analysis [get_ports scan_en]
-repair_hold_timing -hold_margin $hold_margin_ps -max_utilization $repair_max_utilization
+repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $repair_max_utilization
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement -max_displacement $max_displacement

@@ -111,7 +111,7 @@ proc legalize_changed {masters} {
 proc repair_hold {} {
   global hold_margin_ps repair_max_utilization
   unset_case_analysis [get_ports scan_en]
-  repair_hold_timing -hold_margin $hold_margin_ps -max_utilization $repair_max_utilization
+  repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $repair_max_utilization
   set_case_analysis 0 [get_ports scan_en]
 }
 

@@ -46,8 +46,8 @@ repair_timing -setup -skip_buffer_removal -setup_margin $cts_setup_margin_pct -m
 # a second hold pass picks up the SRAM inputs that the first leaves with
 # RSZ-0064 although their setup slack is large
 unset_case_analysis [get_ports scan_en]
-repair_hold_timing -hold_margin $hold_margin_ps -max_utilization $repair_max_utilization
-repair_hold_timing -hold_margin $hold_margin_ps -max_utilization $repair_max_utilization
+repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $repair_max_utilization
+repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $repair_max_utilization
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement

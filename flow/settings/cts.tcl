@@ -20,17 +20,3 @@ set hold_margin_ps 10
 # that move with routing, which cost a scan input 0.75 ps of hold (run 11)
 set top_hold_margin_ps 15
 set cts_setup_margin_pct 3
-# Hold repair may also use the kit's hold cells, which the platform's
-# dont-use list bars with every *xp* cell. HB4xp67 (RVT) gives 45 to 52 ps
-# at FF for 0.35 fJ a transition, against 24 ps for 0.66 fJ from a BUFx2,
-# so a hold path needs fewer cells at less than half the internal power:
-# on release 1.1's partition a repeated repair took 1,347 of them for the
-# 2,363 BUFx2 that it took otherwise, and 0.41 mW less (power estimate at
-# placement). They stay barred from every other repair.
-set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-proc repair_hold_timing {args} {
-  global hold_cells
-  unset_dont_use [get_lib_cells $hold_cells]
-  repair_timing -hold {*}$args
-  set_dont_use [get_lib_cells $hold_cells]
-}

@@ -15,10 +15,3 @@ set detail_route_iterations 64
 
 # filler cells
 set fill_cells {FILLER FILLERxp5}
-
-# power recovery after the ECO: rounds of LVT-to-RVT swaps, from the cells
-# with the most setup slack down, and the slack that every endpoint keeps
-set recover_thresholds_ps {150 80 40 20}
-set recover_setup_floor_ps 10
-# what the worst slack may lose to the moved mean clock arrival
-set recover_tolerance_ps 0.5
