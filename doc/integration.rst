@@ -8,7 +8,9 @@ east) and the spine logic between the inner two. Partitions 2 and 3 are
 placed mirrored about their vertical axis (MY). The figures in this chapter
 come from top run 19, built on partition run 17. The release run (run 20)
 rebuilt both from a clean checkout unchanged and signed both levels off
-(SIGNOFF PASS, also with ``--release``).
+(SIGNOFF PASS, also with ``--release``). Releases 1.1 and 1.2 keep that
+layout; release 1.2 adds power goals to the sign-off limits, which the
+layout misses (see Power), so its sign-off runs end SIGNOFF OPEN.
 
 Outline and orientation
 -----------------------
@@ -423,6 +425,14 @@ macro Liberty on top (6.1 mW for each ``fakeregfile_64x64`` and 3.2 mW for
 each ``fakeram_256x128`` at this clock), so 220 mW of the block's 374 mW
 rests on that placeholder data. The chip should replace it with the real
 memories' figures.
+
+Release 1.2's limits ask for the standard cells 10% under these figures (at
+most 18.4 mW in each partition and 15.8 mW in the top's own cells, 87.2 and
+364.6 mW in all). The released layout does not meet them. A partition built
+with the kit's hold cells in hold repair and with threshold swaps after
+routing drew 19.45 mW (88.16 mW in all, run 25), but its top missed the bus
+plan's segment budgets and was not released. The chip should plan with the
+figures above.
 
 Power density peaks at 3,122 W/cm2 on the ``fakeregfile_64x64`` banks in
 the north part of every partition, where the placeholder Liberty power is

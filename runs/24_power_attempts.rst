@@ -16,7 +16,7 @@ are 18.4 and 15.8 mW. Each experiment ran in a build folder of its own.
      - judged at
      - estimate, mW (release 1.1 at the same stage)
      - timing there
-     - taken
+     - outcome
    * - A. global placement without the kept timing-driven repair
        (``-keep_resize_below_overflow 0``), so that ``flow/resize.tcl``'s
        repair places the buffers
@@ -55,7 +55,7 @@ are 18.4 and 15.8 mW. Each experiment ran in a build folder of its own.
        -0.60; hold buffers 0.35 mW in 1,538 cells (0.99 in 2,856)
      - at ``10_grt`` setup -6.3 ps, hold -3.7 ps, which the ECO round
        repairs (release 1.1: -1.9 and +2.2)
-     - yes
+     - built in run 25, not released
    * - D. power recovery on the routed, extracted database: LVT cells with
        setup slack to spare go to their RVT twin (``flow/power_recover.tcl``),
        outside the clock network and the interface
@@ -64,15 +64,17 @@ are 18.4 and 15.8 mW. Each experiment ran in a build folder of its own.
        (17.599): -0.26, 3,801 cells
      - partition setup +1.66 ps (+1.75), hold +10.2 (+9.9); top setup
        +95.8 ps (+95.4), hold +12.1 (+12.1)
-     - yes
+     - built in run 25, not released
    * - E. feedthrough without the mid-way repeater: the input buffer (BUFx4)
        drives the whole crossing to the output buffer
      - ``10_grt`` with C, global routing
      - 19.251 against 19.662 with C alone: -0.41. ``repair_design`` put a
        wire buffer (BUFx12 RVT) into most crossings
      - ``thru_ret_data`` setup +2.0 ps (+34.3 with the repeater), partition
-       setup -8.5 ps (-6.3)
-     - tried in full (run 25)
+       setup -8.5 ps (-6.3); the partition went on to the ECO round, which
+       left hold at +0.3 ps before routing (+7.3 ps with the repeater), and
+       was stopped there
+     - no
 
 Notes on the attempts
 ---------------------
@@ -90,7 +92,9 @@ C: HB4xp67 (RVT) gives 45 to 52 ps at FF for 0.35 fJ a transition, a BUFx2
 RVT 24 ps for 0.66 fJ. The repair picks the hold cell with the most delay
 for its area, which is HB4xp67.
 
-D: LVT to RVT lengthens a cell's delay by 20 to 28% at SS and weakens its
+D: these estimates come from the stage as first written, before the setup
+rescue and before the rule that keeps dont-use twins out (run 25 added
+both). LVT to RVT lengthens a cell's delay by 20 to 28% at SS and weakens its
 drive. The script swaps in rounds from the most slack down (150, 80, 40
 and 20 ps) and takes back every swapped cell on an endpoint's worst path
 under 10 ps of setup slack or under the hold margin, in both views of
@@ -103,6 +107,10 @@ of the netlist's names and the timer does not; a first version keyed on
 the database's names and swapped every register, and the check caught it
 (setup -34.5 ps).
 
-The estimates say that C and D reach about -1.0 mW in the partition and
-about -0.7 mW at the top's own cells (before D's gain on the new layout),
-against the -2.07 and -1.80 mW that the goals ask.
+E: without the repeater, repair put a wire buffer (BUFx12 RVT) into most
+crossings, and the crossing and the partition's hold lost the margin that
+the repeater gave; its gain did not justify that.
+
+The estimates say that C and D reach about -1.0 mW in the partition, and D
+about -0.26 mW at the top's own cells, against the -2.07 and -1.80 mW that
+the goals ask. Run 25 built C and D at both levels.

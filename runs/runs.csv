@@ -75,3 +75,9 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 22,2026-12-27,vrf_partition,signoff,2.7,0.0,9.7,,0,2629.8,release 1.1: one make signoff in a clean clone of 1e5cd68 (8973 s) with the lock beside it; DEF equal to run 20's; SIGNOFF PASS: 29 passed with the lock and record compared; --release SIGNOFF PASS
 22,2026-12-27,vrf_top,signoff,95.4,0.0,12.1,,0,2431.9,release 1.1: routed top equal to run 20's (DEF); 374.31 mW; SIGNOFF PASS: 30 passed with the lock and record compared; --release SIGNOFF PASS
 22,2026-12-27,flat,final,8.2,0.0,6.3,,,,release 1.1 own checks: flat timing 0 misses; scan shift; scan enable proof; target checks with IR sum 2.047% VDD 2.433% VSS; four-state; power density maps all pass
+24,2026-12-27,vrf_partition,7_resize,6.7,0.0,,,,,attempt A: global placement without the kept timing-driven repair; repair_design then put 1725 buffers on 530 nets; power estimate 20.176 mW against 19.993 for release 1.1 at placement; not taken
+24,2026-12-27,vrf_partition,9_cts,-9.5,,8.8,,,,attempt B2: BUFx4 LVT clock leaves; skew 250 ps; power estimate 19.105 mW against 19.148 (tree -0.25 hold buffers +0.17); not taken (B1 with the wider buffer list: +4.7 ps and 19.074 mW; B3 in RVT: -57.6 ps and 19.097 mW)
+24,2026-12-27,vrf_partition,10_grt,-8.5,-19.3,-2.2,,,,attempt E with C: feedthrough without its repeater; power estimate 19.251 mW against 19.662 with C alone; thru_ret_data at +2.0 ps; ECO round left hold at +0.3 ps before routing; not taken
+25,2026-12-27,vrf_partition,10_grt,-6.3,-23.4,-3.7,,,,hold repair with the kit's hold cells (C); power estimate 19.662 mW against 20.259 for release 1.1 at global route
+25,2026-12-27,vrf_partition,signoff,3.8,0.0,10.0,,0,2599.6,hold cells and power recovery (commit ceacaba): 88.16 mW with standard cells 19.45; 6566 cells swapped to RVT and 96 to LVT; 1726 HB4xp67; SIGNOFF OPEN (27 passed; power goals open) with --record
+25,2026-12-27,vrf_top,15_recover,36.3,0.0,11.8,,,,hold cells and power recovery at the top: 3837 cells to RVT; own cells 17.10 mW by estimate (17.36 without the recovery); flat timing missed 7 segment budgets (return data to 183.4 of 170; command 459.3 of 450; lane inputs strip 137.1 of 130) and 2 without the recovery; not released
