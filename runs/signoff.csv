@@ -2,6 +2,7 @@ name,figure,value
 vrf_partition,bench_power_from_ns,26266.4
 vrf_partition,bench_power_to_ns,28111
 vrf_partition,cell_area_um2,2629.82
+vrf_partition,cell_power_mw,20.4656
 vrf_partition,core_area_um2,14561.3
 vrf_partition,die_area_um2,14640.4
 vrf_partition,excepted_endpoints,1026
@@ -18,6 +19,7 @@ vrf_top,bench_permute_gbps,1132.5
 vrf_top,bench_power_from_ns,42248.6
 vrf_top,bench_power_to_ns,44093.2
 vrf_top,cell_area_um2,2431.87
+vrf_top,cell_power_mw,17.5987
 vrf_top,core_area_um2,76777.5
 vrf_top,die_area_um2,77129.8
 vrf_top,excepted_endpoints,26

@@ -12,18 +12,99 @@ register ring node.
 
 ![floorplan of the top level, run 20: the four partitions, the spine with its side columns of input (green) and output (magenta) registers, the sensor keep-out, and the placement density](runs/floorplan_top.png)
 
-The design is signed off at its targets, with power and static IR drop at
-the sustained permute rate. `make signoff` from a clean checkout of commit
-`1e5cd68` (run 22) rebuilt both levels from the RTL and gave SIGNOFF PASS
-for `vrf_partition` and for `vrf_top`, with the locked limits compared, and
-every own check passed, flat timing across both levels and the IR sum
-included. The `--release` runs on that build pass at both levels as well.
-The testbench's known gaps stand in `signoff/pending` as project rows (see
-Status).
+The design meets every target of the specification, with power and static
+IR drop at the sustained permute rate: `make signoff` from a clean checkout
+of commit `1e5cd68` (release 1.1, run 22) rebuilt both levels from the RTL
+and gave SIGNOFF PASS for `vrf_partition` and for `vrf_top`, with the
+locked limits compared, and every own check passed, flat timing across both
+levels and the IR sum included. Release 1.2 (commit `2d6a804`) keeps that
+layout and misses the power goals that the locked limits added for it, 10%
+under release 1.1's standard-cell power, so both levels now give SIGNOFF
+OPEN: every check passes but those goals (see Release 1.2). The testbench's
+known gaps and the goals stand in `signoff/pending` as rows (see Status).
 
 The RTL is frozen at commit `ba30ec0` (Partition, spine and top RTL). The
 partition and die outline are derived from it in the Egilsay-VRF
 specification, section RTL freeze.
+
+## Release 1.2
+
+Release 1.2 is commit `2d6a804`. **It misses its power goals.** The locked
+limits ask for the standard cells 10% under release 1.1 at the sustained
+permute rate (at most 18.4 mW in the partition and 15.8 mW for the top's
+own cells) and for the totals that follow (87.2 and 364.6 mW). Release 1.2
+keeps release 1.1's layout, whose standard cells draw 20.47 and 17.60 mW,
+so both levels give SIGNOFF OPEN rather than PASS: every other check
+passes, and the four goals stand as rows in `signoff/pending` with the
+figures and what limits them.
+
+What release 1.2 adds to release 1.1:
+
+- `make signoff` runs on a machine whose ImageMagick has no default font:
+  the power density maps name their font (DejaVu Sans), which the required
+  tools now list, and stop with its path and package where it is missing.
+- `tools/power_breakdown.py` groups each level's standard-cell power by the
+  inserter that made each cell, by cell and by threshold flavour, and
+  traces placement-repair and hold buffers to the nets they serve (run 23,
+  on release 1.1). It fails on a table that does not sum to the sign-off
+  figures, on an instance missing from the netlist and on a line that does
+  not parse, each seen once. `flow/power_estimate.tcl` estimates the power
+  of any stage's database with a sign-off run's activity; on release 1.1's
+  final partition it gives the sign-off figure exactly.
+- The power goals in the sign-off configurations, and the record of what
+  was tried against them.
+
+What was tried (runs 23 to 25):
+
+| attempt | judged at | standard cells, mW | outcome |
+|---|---|---|---|
+| placement without the kept timing-driven repair | placement, estimate | partition +0.18 | not taken |
+| smaller or RVT clock leaves | clock tree, estimate | partition -0.04 to -0.07, with 14 to 62 ps of setup lost | not taken |
+| feedthrough without its repeater | global route, estimate; ECO round | partition -0.41, the crossing at +2.0 ps, hold +0.3 ps before the ECO's routing | not taken |
+| hold repair with the kit's hold cells (HB1xp67 to HB4xp67) | global route, estimate | partition -0.60 | built in run 25 |
+| threshold swaps on the routed database (`15_recover`) | routed database, estimate | partition -0.36, top -0.26 on release 1.1 | built in run 25 |
+| both, at both levels | sign-off of the partition, flat timing of both | partition 19.45 (88.16 mW in all), SIGNOFF OPEN with 27 checks passed; top 17.10 by estimate | not released: flat timing missed seven of the bus plan's segment budgets at the top |
+
+Run 25's partition is the best reached: 5.0% under release 1.1, with setup
++3.8 ps and hold +10.0 ps at sign-off. At the top, the threshold swaps
+slowed the spine's port registers and buffers inside strips (return data
+up to 183.4 ps of its 170 ps budget, command 459.3 of 450), and the hold
+cells, slow at SS, lengthened the lane inputs' north strip to 137.1 ps of
+its 130 ps budget. Keeping both changes in the partition alone needs a
+change to scripts that both levels read, and so a rebuild of both levels
+from the clock tree with sign-off and own checks, which did not fit in
+this release. Even run 25's partition misses its goal by 1.05 mW: most of
+what remains is the registers' clock pins, the clock tree and the long
+wires of the switch network, the feedthrough and the ports at the window's
+activity, which no cell-level change reached.
+
+Run 26 is release 1.2's sign-off: `make signoff SIGNOFF_ARGS=--record` of
+a clean clone of commit `2d6a804`, on a copy of run 22's build. Release
+1.2's flow files are release 1.1's, so every stage was up to date and make
+ran the two sign-off runs with the lock beside the clone, the own checks
+and the power density maps (with the font named), and exited 0 after 44
+minutes. Both levels gave SIGNOFF OPEN with 27 checks passed: at the
+partition only the power goals are open, and at the top the goals and the
+levels check, which reads the partition's OPEN verdict. Every figure equals
+run 22's, and `--record` added `cell_power_mw` (20.4656 and 17.5987 mW) to
+`runs/signoff.csv`. The own checks pass as in run 22: flat timing with 0
+misses (setup +8.18 ps, hold +6.25 ps), both scan shift tests, the scan
+enable proof, the target checks with the IR sum 2.047% VDD and 2.433% VSS,
+and the four-state check. A clean-checkout `make signoff` that rebuilds
+release 1.2 from the RTL was started and stopped unfinished, since it could
+not end within this release's time; run 22 is that build of the same flow
+files (commit `1e5cd68`), and the reproduction
+described under Release 1.1 built it again on another machine.
+
+| figure | release 1.2 (run 26, `2d6a804`) | best partition built (run 25, `ceacaba`, not released) |
+|---|---|---|
+| partition power at TT | 89.18 mW: standard cells 20.47 (clock 2.76, sequential 5.20, combinational 12.50), macros 68.71 | 88.16 mW: standard cells 19.45 (clock 2.73, sequential 5.04, combinational 11.68), macros 68.71 |
+| top power at TT | 374.31 mW: own cells 17.60 (clock 2.22, sequential 6.15, combinational 9.23), four partitions 356.71 | own cells 17.10 mW by estimate, with the recovery; not signed off |
+| partition cells by origin (placed) | 21,034: registers 2,870, synthesis logic 7,460 and buffers 2,130, port buffers 1,975, feedthrough 1,120, placement repair 1,631, design and timing repair 611, hold buffers 2,856 (BUFx2), clock tree 359 | 19,922: the same but design and timing repair 629 and hold cells 1,726 (HB4xp67); 2,534 registers RVT |
+| partition setup / hold at sign-off | +2.7 / +9.7 ps | +3.8 / +10.0 ps |
+| top setup / hold at sign-off | +95.4 / +12.1 ps | not signed off |
+| flat timing, worst of four contexts | setup +8.18 ps, hold +6.25 ps, 0 segment misses | setup +10.60 ps, hold +2.14 ps; 2 segment misses with the hold cells alone at the top, 7 with the recovery too |
+| IR drop, sum (limit 3%) | VDD 2.047%, VSS 2.433% | partition VDD 0.956% (as release 1.1); sum not measured |
 
 ## Release 1.1
 
@@ -114,6 +195,7 @@ Power and IR drop are from run 21 (the bench and configuration of commit
 | SLVT share of cells | at most 25% | 0% (LVT and RVT only) | target checks |
 | static IR drop per rail, at the sustained permute rate | 3% (1.0% partition, 2.0% top) | partition 0.956% VDD, 0.938% VSS; top 1.091% VDD, 1.495% VSS; sum 2.047% VDD, 2.433% VSS | runs/21, runs/22 |
 | power at the sustained permute rate, TT | reported | partition 89.18 mW, top 374.31 mW (see Release 1.1 for the parts) | runs/21, runs/22 |
+| standard-cell power at the sustained rate (goal of release 1.2, locked limits) | partition at most 18.4 mW, the top's own cells at most 15.8 mW; totals at most 87.2 and 364.6 mW | **missed**: 20.47 and 17.60 mW, totals 89.18 and 374.31 mW; the best partition built drew 19.45 mW (88.16 in all) and was not released with its top | runs/22, runs/25, runs/26 |
 | clock-pin slew | at most 60 ps | partition 35.8 ps; top 36.4 ps (at TT) | runs/17, runs/19 |
 | clock skew at port registers | sign-off's port skew limit (45.2 ps) | partition 33.4 ps; top 11.6 ps | runs/17, runs/19 |
 | clock balance across levels | `clk` within 25 ps; `ring_clk` ring links within +70 ps (the specification, section Ring clock balance across levels) | `clk` partition registers -15.3 to -2.6 ps from the spine's mean, pins 12.7 ps apart; ring links -29.9 to +17.2 ps | target checks |
@@ -175,7 +257,10 @@ fill: `flow/extract.tcl` extracts the routed database and fails on any net
 without wire, `flow/eco.tcl` repairs slew, setup and hold on that
 extraction with every changed net estimated, legalizes only new and resized
 cells and routes again only the changed nets, and a second extraction
-checks the result (`runs/13_partition_eco.rst`).
+checks the result (`runs/13_partition_eco.rst`). `tools/power_breakdown.py` groups a sign-off
+run's power by the inserter that made each cell, by cell and by flavour
+(`runs/23_power_breakdown.rst`), and `flow/power_estimate.tcl`
+estimates the power of any stage's database with a sign-off run's activity.
 
 Required tools: `signoff` (the sign-off command, installed on the build
 machine), Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus
@@ -216,8 +301,18 @@ check, the pin orders and the integration notes, and power and static IR
 drop at the sustained permute rate with both levels' power density maps
 (release 1.1).
 
-Open, each a project row in `signoff/pending` (keys `tb:`), since the
-sign-off tool accepts one list of open items:
+Open, each a row in `signoff/pending`, since the sign-off tool accepts one
+list of open items:
+
+- The power goals of release 1.2 (keys `vrf_partition:goals:cell_power_mw`,
+  `vrf_partition:goals:power_mw`, `vrf_top:goals:cell_power_mw`,
+  `vrf_top:goals:power_mw`): the released layout draws 20.47 mW in the
+  partition's standard cells against 18.4 and 17.60 mW in the top's own
+  cells against 15.8 (89.18 and 374.31 mW in all, against 87.2 and 364.6).
+  The best partition built, 19.45 mW (run 25), was not released with its
+  top, which missed the bus plan's segment budgets (see Release 1.2).
+
+The testbench's gaps (keys `tb:`):
 
 - The scan shift test simulates the final netlists with zero delay, so
   hold in `shift` rests on static timing of that mode alone.
@@ -239,4 +334,10 @@ every cycle would draw more than the signed-off figure. The IR drop margin
 is 0.044 points in the partition (VDD 0.956% of 1.0%) and 0.57 points in
 the sum (VSS 2.433% of 3%). Of the block's 374.3 mW, 220 mW is the kit's
 placeholder macro Liberty, which the sign-off tool adds to the stated
-macro draw.
+macro draw. The flow's ECO round reads hold on estimated parasitics for
+the nets it changed and can show a miss before its routing that the
+extraction afterwards does not (-5.4 ps in release 1.1's top, -6.5 ps in
+run 25's, +12.1 and +11.8 ps after extraction). The power recovery stage
+of run 25 treats as interface only cells on a net that reaches a port or a
+partition pin, which missed the spine's port registers behind their output
+inverters and the buffers inside strips (runs/25).
