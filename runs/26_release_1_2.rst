@@ -45,7 +45,14 @@ passed its sum check (89.18 mW mapped against the sign-off's 89.18 mW in
 the partition); the peaks are run 21's.
 
 ``signoff run --release`` at both levels and ``make handoff`` ran on the
-same build after ``make signoff`` (results in the section below).
+same build after ``make signoff``. The release bars allow nothing open, so
+the goals count as failed there::
+
+    SIGNOFF FAIL vrf_partition (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL vrf_top (not signed off): 28 passed; failed: levels, goals; not applicable: frozen, antenna, rebuilt, faults
+
+``make handoff`` wrote the hand-off views and passed their check (``PASS: 0
+failed``); they are release 1.1's views, since the layout is the same.
 
 A clean-checkout ``make signoff`` that rebuilds release 1.2 from the RTL
 was started and stopped unfinished, since it could not end within this

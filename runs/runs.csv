@@ -81,3 +81,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 25,2026-12-27,vrf_partition,10_grt,-6.3,-23.4,-3.7,,,,hold repair with the kit's hold cells (C); power estimate 19.662 mW against 20.259 for release 1.1 at global route
 25,2026-12-27,vrf_partition,signoff,3.8,0.0,10.0,,0,2599.6,hold cells and power recovery (commit ceacaba): 88.16 mW with standard cells 19.45; 6566 cells swapped to RVT and 96 to LVT; 1726 HB4xp67; SIGNOFF OPEN (27 passed; power goals open) with --record
 25,2026-12-27,vrf_top,15_recover,36.3,0.0,11.8,,,,hold cells and power recovery at the top: 3837 cells to RVT; own cells 17.10 mW by estimate (17.36 without the recovery); flat timing missed 7 segment budgets (return data to 183.4 of 170; command 459.3 of 450; lane inputs strip 137.1 of 130) and 2 without the recovery; not released
+26,2026-12-27,vrf_partition,signoff,2.7,0.0,9.7,,0,2629.8,release 1.2 (2d6a804) on run 22's build: release 1.1's layout with the power goals; SIGNOFF OPEN (27 passed; goals open: cell_power_mw 20.466 of 18.4 and power_mw 89.178 of 87.2) with --record
+26,2026-12-27,vrf_top,signoff,95.4,0.0,12.1,,0,2431.9,release 1.2: SIGNOFF OPEN (27 passed; goals open: cell_power_mw 17.599 of 15.8 and power_mw 374.31 of 364.6; levels reads the partition's OPEN)
+26,2026-12-27,flat,final,8.2,0.0,6.3,,,,release 1.2 own checks: flat timing 0 misses; scan shift; scan enable proof; target checks with IR sum 2.047% VDD 2.433% VSS; four-state; power density maps with the font named all pass

@@ -90,13 +90,16 @@ run 22's, and `--record` added `cell_power_mw` (20.4656 and 17.5987 mW) to
 `runs/signoff.csv`. The own checks pass as in run 22: flat timing with 0
 misses (setup +8.18 ps, hold +6.25 ps), both scan shift tests, the scan
 enable proof, the target checks with the IR sum 2.047% VDD and 2.433% VSS,
-and the four-state check. A clean-checkout `make signoff` that rebuilds
+and the four-state check. `signoff run --release`, whose bars allow
+nothing open, gave SIGNOFF FAIL at both levels on the goals alone (28
+checks passed at each level; at the top also the levels check), and `make
+handoff` passed its check. A clean-checkout `make signoff` that rebuilds
 release 1.2 from the RTL was started and stopped unfinished, since it could
 not end within this release's time; run 22 is that build of the same flow
 files (commit `1e5cd68`), and the reproduction
 described under Release 1.1 built it again on another machine.
 
-| figure | release 1.2 (run 26, `2d6a804`) | best partition built (run 25, `ceacaba`, not released) |
+| figure | releases 1.1 and 1.2, one layout (run 22, `1e5cd68`; run 26, `2d6a804`) | best partition built (run 25, `ceacaba`, not released) |
 |---|---|---|
 | partition power at TT | 89.18 mW: standard cells 20.47 (clock 2.76, sequential 5.20, combinational 12.50), macros 68.71 | 88.16 mW: standard cells 19.45 (clock 2.73, sequential 5.04, combinational 11.68), macros 68.71 |
 | top power at TT | 374.31 mW: own cells 17.60 (clock 2.22, sequential 6.15, combinational 9.23), four partitions 356.71 | own cells 17.10 mW by estimate, with the recovery; not signed off |
