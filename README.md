@@ -35,8 +35,9 @@ permute rate (at most 18.4 mW in the partition and 15.8 mW for the top's
 own cells) and for the totals that follow (87.2 and 364.6 mW). Release 1.2
 keeps release 1.1's layout, whose standard cells draw 20.47 and 17.60 mW,
 so both levels give SIGNOFF OPEN rather than PASS: every other check
-passes, and the four goals stand as rows in `signoff/pending` with the
-figures and what limits them.
+passes, except that the top's levels check, which reads the partition's
+OPEN verdict, is open with them. The four goals stand as rows in
+`signoff/pending` with the figures and what limits them.
 
 What release 1.2 adds to release 1.1:
 
@@ -62,7 +63,7 @@ What was tried (runs 23 to 25):
 | smaller or RVT clock leaves | clock tree, estimate | partition -0.04 to -0.07, with 14 to 62 ps of setup lost | not taken |
 | feedthrough without its repeater | global route, estimate; ECO round | partition -0.41, the crossing at +2.0 ps, hold +0.3 ps before the ECO's routing | not taken |
 | hold repair with the kit's hold cells (HB1xp67 to HB4xp67) | global route, estimate | partition -0.60 | built in run 25 |
-| threshold swaps on the routed database (`15_recover`) | routed database, estimate | partition -0.36, top -0.26 on release 1.1 | built in run 25 |
+| threshold swaps on the routed database (stage `15_recover` of commit `ceacaba`) | routed database, estimate | partition -0.36, top -0.26 on release 1.1 | built in run 25 |
 | both, at both levels | sign-off of the partition, flat timing of both | partition 19.45 (88.16 mW in all), SIGNOFF OPEN with 27 checks passed; top 17.10 by estimate | not released: flat timing missed seven of the bus plan's segment budgets at the top |
 
 Run 25's partition is the best reached: 5.0% under release 1.1, with setup
@@ -219,8 +220,8 @@ macro, and such figures are estimates.
 | `model/` | the SystemVerilog reference model |
 | `tb/` | the top-level and partition testbenches |
 | `tests/` | pattern rows for the FFT bit reversal and the NR polar sub-block interleaver, the four-state check and the scan shift test |
-| `tools/` | the pattern generator, the report readers of the own checks and the power density map |
-| `flow/` | Yosys and OpenROAD scripts by stage, settings by stage, SDC by level and mode, the flat timing script |
+| `tools/` | the pattern generator, the report readers of the own checks, the power density map and the power breakdown |
+| `flow/` | Yosys and OpenROAD scripts by stage, settings by stage, SDC by level and mode, the flat timing script and the power estimate of any stage |
 | `mk/` | make fragments for CI and the own checks |
 | `signoff/` | sign-off configurations, the locked limits, the generated supply feed points and the pending list |
 | `doc/` | specification, interface, bus plan, review table, integration notes and verification |
