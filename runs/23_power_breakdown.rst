@@ -78,7 +78,10 @@ Clock tree. 175 BUFx8 and 110 BUFx12 (LVT) drive clusters of up to 20
 registers; the tree draws 1.22 mW internal and 1.54 mW switching, the
 latter mostly the registers' clock pins. The registers' own clock-pin
 energy is about 1.1 fJ a cycle each (SDFHx1, TT), about 1.2 uW at the
-clock rate, so the clock costs about 6 mW of the partition's 20.47 in all.
+clock rate; with the idle registers' clocks gated, about 1,900 registers
+are clocked in the window, so the clock costs about 5 mW of the
+partition's 20.47 in all (an estimate from the Liberty tables, not a
+figure of the power run).
 Run 24 tries smaller and RVT leaf buffers.
 
 Hold buffers. 2,856 BUFx2 RVT in the partition: 954 between
