@@ -305,11 +305,11 @@ Register ring
 The chip drives ``ring_rx_data[7:0]`` and ``ring_rx_strobe`` and receives
 ``ring_tx_data[7:0]`` and ``ring_tx_strobe``, all on ``ring_clk``. A byte
 passes through the spine's input register, the nodes of partitions 0 to 3
-and the spine's output register, and appears on ``ring_tx`` 6 ``ring_clk``
-cycles after it was sampled. Frames and status are given in the Interface
-chapter, section Register ring. Note that a header leaves ``ring_tx`` as
-it entered, so blocks placed in series on one ring cannot be addressed
-apart.
+and the spine's output register. A byte sampled on ``ring_rx`` at
+``ring_clk`` edge m is driven on ``ring_tx`` from edge m+5. Frames and status
+are given in the Interface chapter, section Register ring. Note that a
+header leaves ``ring_tx`` as it entered, so blocks placed in series on one
+ring cannot be addressed apart.
 
 Scan
 ----

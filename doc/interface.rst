@@ -21,6 +21,9 @@ Element e of a vector is byte e, bits ``8e+7:8e``. Partition p holds
 elements ``32p`` to ``32p+31``, so on its own ports element ``32p+i`` is byte
 i. Lane cluster p is the one above partition p.
 
+The functional rules hold with ``clk`` at 1105.92 MHz and ``ring_clk`` at
+100 MHz. Functional use at other clock rates is not specified.
+
 Top-level ports
 ---------------
 
@@ -151,7 +154,11 @@ resource the outcome is:
    * - ``commit`` with ``permute``
      - The commit is performed and the permute is not: no pattern read and no
        write of ``rd`` from the network. The pattern store has one port, and
-       the commit owns it at E2.
+       the commit owns it at E2. ``laneP_opa`` keeps its value unless
+       ``read`` is set.
+   * - ``commit`` with ``permute`` and ``write``
+     - The commit and the lane write, with its byte enables, take place. The
+       permute does not.
    * - ``permute`` with ``write``
      - The permute result is written to ``rd`` (all 128 bytes). The lane
        result is ignored.
@@ -396,9 +403,10 @@ still handing one over, is refused. The staged row is kept and the overrun
 flag is set. A row is judged when its header reaches the partition's node.
 The node learns that a commit has emptied its staging register through a
 synchronizer, at most 3 ``ring_clk`` cycles after the commit's E2, so a
-header that arrives before then is refused too. Software sends the next
-row to a partition after a status read of that partition shows ``staged``
-at 0.
+header that arrives before then is refused too. A handover ends at most 8
+``ring_clk`` cycles after the row's last byte reaches the node. Software
+sends the next row to a partition after a status read of that partition
+shows ``staged`` at 0.
 
 A row is staged in the core at most 8 ``ring_clk`` cycles after the last
 byte of its frame is sampled on ``ring_rx``, so a commit issued after that
@@ -410,9 +418,9 @@ Register ring
 The ring carries bytes on ``ring_clk``. A byte is transferred in each cycle
 in which the strobe is 1, and the strobe may be 0 between the bytes of a
 frame. Bytes pass through a spine input register, the nodes of partitions 0,
-1, 2 and 3 in turn (one register each), and a spine output register, so each
-byte appears on ``ring_tx`` 6 ``ring_clk`` cycles after it was sampled on
-``ring_rx``, changed only where a status read answers in it.
+1, 2 and 3 in turn (one register each), and a spine output register. A byte
+sampled on ``ring_rx`` at ``ring_clk`` edge m is driven on ``ring_tx`` from
+edge m+5, changed only where a status read answers in it.
 
 Every frame starts with a header byte:
 
@@ -489,7 +497,11 @@ belongs to no error.
 
 Clear status sets ``overrun`` and ``parity`` to 0 in the addressed node. A
 parity error that happens within 12 ``ring_clk`` cycles after the clear
-frame's header may be dropped.
+frame's header is sampled on ``ring_rx`` may be dropped. A parity error that
+is kept is shown by every status read whose status slot reaches the node 5
+or more ``ring_clk`` edges after the later of its E4 and the end of the drop
+window or ring reset that it fell in. Once a status read has shown
+``parity``, it stays set until a later clear or reset.
 
 Write row is refused while the core is in reset, without setting
 ``overrun``.
@@ -518,12 +530,14 @@ for its minimum length, while both clocks run.
 
 Core reset (``rst_n``) alone:
 
-- cancels every operation in flight: none of them writes a register or the
-  pattern store after the reset is seen;
-- empties every staging register, drops every row handshake, and clears the
-  parity flag and index;
-- leaves register and pattern store contents and the operand ports' last
-  values as they were;
+- cancels every operation in flight. The reset is seen at edge S, the 3rd
+  or 4th ``clk`` edge after ``rst_n`` falls. Bank writes at E8 and pattern
+  writes at a commit's E2 take place up to S and not after, and operand
+  captures at E3 up to S+1;
+- empties every staging register, drops every row handshake and a row frame
+  that a node is collecting, and clears the parity flag and index;
+- keeps ``overrun``, and leaves register and pattern store contents and the
+  operand ports' last values as they were;
 - while held, the ring nodes refuse rows and answer status reads with
   ``core_reset`` set. Ring traffic continues to pass.
 
@@ -531,7 +545,9 @@ Ring reset (``ring_rst_n``) alone:
 
 - ignores ring strobes, drives ``ring_tx_strobe`` to 0, and drops any frame
   under way in every node;
-- clears ``overrun`` and ``parity`` and the parity index;
+- clears ``overrun`` and ``parity`` and the parity index. A parity error
+  whose E4 falls between the fall of ``ring_rst_n`` and 5 ``clk`` cycles
+  after ``ring_clk`` edge R0+2 (R0 as below) may be dropped;
 - discards the staged rows and the row handshakes of all four partitions at
   one ``clk`` edge. The ring reset is synchronized into the core once, in the
   spine, and distributed with command timing, so no partition can keep a row
@@ -550,7 +566,8 @@ clock at which the released reset is sampled high:
    * - ``rst_n``
      - ``issue_valid`` at ``clk`` edge R0+3; earlier edges ignore it. A
        write row frame whose header is sampled on ``ring_rx`` 8 or more
-       ``ring_clk`` cycles after R0. Status reads show ``core_reset`` until then.
+       ``ring_clk`` cycles after R0. Status reads show ``core_reset`` until
+       the nodes take rows again, at the latest then.
    * - ``ring_rst_n``
      - ``ring_rx_strobe`` at ``ring_clk`` edge R0+3; earlier edges ignore it.
 

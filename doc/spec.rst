@@ -286,8 +286,12 @@ index from this one copy. A clear-status frame clears ``overrun``,
 ``parity_seen`` and ``parity_seen_index`` and raises ``parity_clear``. The
 clock side clears ``parity_flag`` and ``parity_index`` while it sees
 ``parity_clear`` and returns it as ``parity_clear_ack``. The ring side drops
-``parity_clear`` when the acknowledge arrives, and keeps ``parity_seen`` at
-0 until the acknowledge has dropped again.
+``parity_clear`` when the acknowledge arrives and starts a new request only
+from an idle handshake. A clear-status frame that arrives while
+``parity_clear`` is high is covered by the running request, and one that
+arrives while the acknowledge is still high is held pending and raised when
+the acknowledge drops. ``parity_seen`` stays at 0 until the acknowledge has
+dropped and no clear is pending.
 
 Each reset is synchronized once, in the spine. A ring reset seen by each
 partition's own synchronizer could resolve one cycle apart in different
@@ -299,10 +303,11 @@ synchronized into ``ring_clk`` once and sent to the nodes as
 ``ring_core_rst``.
 
 Every crossing is listed below. The bound is the largest number of edges
-of the receiving clock before the synchronized or registered copy changes. Every crossing path is constrained to a
-maximum delay of one ``clk`` period (904 ps, data path only), so a held
-word has settled at least one ``clk`` cycle before the synchronized request
-or flag that qualifies it is used.
+of the receiving clock before the synchronized or registered copy changes.
+Paths into ``clk`` are constrained to one ``clk`` period (904 ps) and paths
+into ``ring_clk`` to one ``ring_clk`` period (10 ns), data path only, so a
+held word has settled at least one cycle of the receiving clock before the
+synchronized request or flag that qualifies it is used.
 
 .. list-table::
    :header-rows: 1

@@ -201,13 +201,20 @@ Known gaps
 
 - The scan shift simulation has zero delay. Hold in shift mode rests on
   static timing of the ``shift`` mode alone.
-- An operation that meets the first edge of a core reset at its E8, E2 or E3
-  may legally go either way. The benches accept either outcome and stop
-  checking the register or pattern concerned until it is rewritten.
-- Not checked, because the Interface chapter leaves them open: port A after
-  a commit with permute and no read, commit with permute and write, overrun
-  across a core reset, and parity errors within 12 ``ring_clk`` cycles of a
-  clear.
+- A core reset is seen at edge S, the 3rd or 4th ``clk`` edge after
+  ``rst_n`` falls (Interface chapter, section Resets). The benches predate
+  that rule and accept either outcome where an operation meets the reset.
+  The top-level bench accepts, in each partition, a cut of the writes in
+  flight at any of the 9 edges from the first low sample of ``rst_n``. The
+  partition bench accepts either outcome for an operation whose E8, E2 or
+  E3 is the first edge at which its ``rst`` is sampled high (S+1 at the
+  top), and stops checking the register or pattern concerned until it is
+  rewritten.
+- The benches are frozen with the RTL and predate the Interface chapter's
+  rules for port A after a commit with permute and no read, for commit with
+  permute and write, and for overrun across a core reset. Neither bench
+  checks the first two. The top-level bench does not check the third, which
+  the partition bench checks at its own ports in run ``core_reset``.
 - The hop-count node field cannot be told apart from direct addressing at
   the top's ports. The partition bench checks the decrement.
 - Verilator stops at the first ``$error``, so a failing run reports only its

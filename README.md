@@ -320,10 +320,11 @@ The testbench's gaps (keys `tb:`):
 
 - The scan shift test simulates the final netlists with zero delay, so
   hold in `shift` rests on static timing of that mode alone.
-- Combinations that the Interface chapter leaves open are not checked:
-  port A after a commit with permute and no read, commit with permute and
-  write, overrun across a core reset, and parity errors within 12
-  `ring_clk` cycles of a clear.
+- The testbenches are frozen with the RTL and predate the Interface
+  chapter's rules for port A after a commit with permute and no read, for
+  commit with permute and write, and for overrun across a core reset.
+  Neither checks the first two, and only the partition bench checks the
+  third, at its own ports.
 - The hop-count node field cannot be told apart from direct addressing at
   the top's ports; the partition bench checks the decrement.
 - Verilator stops at the first `$error`, so a failing run reports only its
