@@ -240,3 +240,4 @@ include mk/pin_order.mk
 include mk/proof.mk
 include mk/pictures.mk
 include mk/handoff.mk
+include mk/eco.mk
