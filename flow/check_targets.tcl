@@ -146,31 +146,22 @@ if {$design eq "vrf_top"} {
     }
   }
 
-  # sensor keep-out, clear of instances and of M1 to M6 routing
-  run_check keepout {
-    if {abs($outline_height - $die_height) > 0.001} {
-      fail keepout [format "die height %.3f um differs from the %.3f um of the floorplan settings" $outline_height $die_height]
-    }
-    set x0 [expr {round(($outline_width - $keepout_width) / 2.0 * $dbu)}]
-    set x1 [expr {round(($outline_width + $keepout_width) / 2.0 * $dbu)}]
-    set y0 [expr {round(($outline_height / 2.0 + $keepout_north_offset - $keepout_height / 2.0) * $dbu)}]
-    set y1 [expr {round(($outline_height / 2.0 + $keepout_north_offset + $keepout_height / 2.0) * $dbu)}]
-    record [format "keepout box x0_um %.3f y0_um %.3f x1_um %.3f y1_um %.3f" [um $x0] [um $y0] [um $x1] [um $y1]]
-    set blocked_layers {M1 M2 M3 M4 M5 M6}
-
+  # instances, routed wires and supply shapes in a box; a via counts when
+  # either of its metal layers is one of those named, with its whole
+  # outline as the box
+  proc instances_in {x0 y0 x1 y1} {
+    global block
     set inside {}
     foreach inst [$block getInsts] {
       if {[overlaps [$inst getBBox] $x0 $y0 $x1 $y1]} {
         lappend inside [$inst getName]
       }
     }
-    record "keepout instances count [llength $inside]"
-    if {[llength $inside]} {
-      fail keepout "[llength $inside] instances overlap the keep-out: [lrange $inside 0 9]"
-    }
+    return $inside
+  }
 
-    # a via counts when either of its metal layers is blocked, with its
-    # whole outline as the box
+  proc wires_in {x0 y0 x1 y1 blocked_layers} {
+    global block
     set path [odb::dbWirePath]
     set path_shape [odb::dbWirePathShape]
     set iterator [odb::dbWirePathItr]
@@ -206,9 +197,11 @@ if {$design eq "vrf_top"} {
         }
       }
     }
-    record "keepout routed_nets $wired $counts"
+    return [list $wired $counts $offenders]
+  }
 
-    # special wires of every net, the supply grid included
+  proc special_in {x0 y0 x1 y1 blocked_layers} {
+    global block
     set special [dict create]
     foreach net [$block getNets] {
       foreach swire [$net getSWires] {
@@ -230,18 +223,62 @@ if {$design eq "vrf_top"} {
         }
       }
     }
-    set special_count [tcl::mathop::+ 0 {*}[dict values $special]]
-    record "keepout special_shapes $special_count $special"
+    return $special
+  }
 
+  # an area clear of instances and of wires and supply shapes on its layers
+  proc judge_clear {prefix what x0 y0 x1 y1 layers} {
+    set inside [instances_in $x0 $y0 $x1 $y1]
+    record "keepout ${prefix}instances count [llength $inside]"
+    if {[llength $inside]} {
+      fail keepout "[llength $inside] instances overlap $what: [lrange $inside 0 9]"
+    }
+    lassign [wires_in $x0 $y0 $x1 $y1 $layers] wired counts offenders
+    set ::wired_nets $wired
+    record "keepout ${prefix}routed_nets $wired $counts"
+    set special [special_in $x0 $y0 $x1 $y1 $layers]
+    set special_count [tcl::mathop::+ 0 {*}[dict values $special]]
+    record "keepout ${prefix}special_shapes $special_count $special"
+    set names [join $layers {, }]
     set wire_count [tcl::mathop::+ {*}[dict values $counts]]
     if {$wire_count} {
-      fail keepout "$wire_count wire segments and vias on M1 to M6 lie in the keep-out, on nets [lrange [dict keys $offenders] 0 9]"
+      fail keepout "$wire_count wire segments and vias on $names lie in $what, on nets [lrange [dict keys $offenders] 0 9]"
     }
     if {$special_count} {
-      fail keepout "$special_count special wire and via shapes on M1 to M6 lie in the keep-out: $special"
+      fail keepout "$special_count special wire and via shapes on $names lie in $what: $special"
     }
-    if {!$wired} {
+  }
+
+  # sensor keep-out, clear of instances and of M1 to M6 routing
+  run_check keepout {
+    if {abs($outline_height - $die_height) > 0.001} {
+      fail keepout [format "die height %.3f um differs from the %.3f um of the floorplan settings" $outline_height $die_height]
+    }
+    set x0 [expr {round(($outline_width - $keepout_width) / 2.0 * $dbu)}]
+    set x1 [expr {round(($outline_width + $keepout_width) / 2.0 * $dbu)}]
+    set y0 [expr {round(($outline_height / 2.0 + $keepout_north_offset - $keepout_height / 2.0) * $dbu)}]
+    set y1 [expr {round(($outline_height / 2.0 + $keepout_north_offset + $keepout_height / 2.0) * $dbu)}]
+    record [format "keepout box x0_um %.3f y0_um %.3f x1_um %.3f y1_um %.3f" [um $x0] [um $y0] [um $x1] [um $y1]]
+    set blocked_layers {M1 M2 M3 M4 M5 M6}
+
+    judge_clear "" "the keep-out" $x0 $y0 $x1 $y1 $blocked_layers
+    if {!$::wired_nets} {
       fail keepout "no net has routed wires, so the routing in the keep-out was not checked"
+    }
+
+    # the sensor's path from the keep-out to the north edge, where a layout
+    # has one
+    if {[info exists ::env(SENSOR_PATH)]} {
+      source $::env(SENSOR_PATH)
+      set path_x0 [expr {round($sensor_path_x0 * $dbu)}]
+      set path_x1 [expr {round($sensor_path_x1 * $dbu)}]
+      set path_y1 [[$block getDieArea] yMax]
+      record [format "keepout path x0_um %.3f y0_um %.3f x1_um %.3f y1_um %.3f layers %s" \
+        [um $path_x0] [um $y1] [um $path_x1] [um $path_y1] [join $sensor_path_layers ,]]
+      if {$path_x0 < $x0 || $path_x1 > $x1 || $path_x1 <= $path_x0} {
+        fail keepout "the sensor path does not lie within the keep-out's width"
+      }
+      judge_clear path_ "the sensor path" $path_x0 $y1 $path_x1 $path_y1 $sensor_path_layers
     }
   }
 

@@ -41,21 +41,34 @@ foreach inst [$block getInsts] {
   }
 }
 
-# cells over the keep-out; the check counts its wires in the GDS
-set blockages [$block getBlockages]
-if {[llength $blockages] != 1} {
-  error "expected one placement blockage, found [llength $blockages]"
-}
-set keepout [[lindex $blockages 0] getBBox]
-puts $handle "keepout [box_um $keepout]"
-set cells 0
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[$box xMax] > [$keepout xMin] && [$box xMin] < [$keepout xMax] &&
-      [$box yMax] > [$keepout yMin] && [$box yMin] < [$keepout yMax]} {
-    incr cells
+# cells over the keep-out and over the sensor's path, where the layout has
+# one; the check counts their wires in the GDS
+source [file dirname [info script]]/sensor_areas.tcl
+lassign [sensor_areas $block] keepout path
+proc cells_over {area} {
+  global block
+  set cells 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] > [$area xMin] && [$box xMin] < [$area xMax] &&
+        [$box yMax] > [$area yMin] && [$box yMin] < [$area yMax]} {
+      incr cells
+    }
   }
+  return $cells
 }
-puts $handle "keepout_instances $cells"
+puts $handle "keepout [box_um $keepout]"
+puts $handle "keepout_instances [cells_over $keepout]"
+if {$path ne ""} {
+  set layers {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMin] == [$path xMin] && [$box yMin] == [$path yMin] && [$box xMax] == [$path xMax] && [$box yMax] == [$path yMax]} {
+      lappend layers [[$box getTechLayer] getName]
+    }
+  }
+  puts $handle "path [box_um $path] [lsort $layers]"
+  puts $handle "path_instances [cells_over $path]"
+}
 puts $handle "complete"
 close $handle

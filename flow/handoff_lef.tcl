@@ -17,29 +17,46 @@ proc rect {box} {
 set die [$block getDieArea]
 set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 
-# sensor keep-out: the one placement blockage, with the same box blocked on M1 to M6
-set blockages [$block getBlockages]
-if {[llength $blockages] != 1} {
-  error "expected one placement blockage for the sensor keep-out, found [llength $blockages]"
+# sensor keep-out, blocked on M1 to M6 by the same box, and the sensor's
+# path, blocked on the layers that it leaves open
+source [file dirname [info script]]/sensor_areas.tcl
+lassign [sensor_areas $block] keepout_box path_box
+set keepout [list [$keepout_box xMin] [$keepout_box yMin] [$keepout_box xMax] [$keepout_box yMax]]
+set path {}
+if {$path_box ne ""} {
+  set path [list [$path_box xMin] [$path_box yMin] [$path_box xMax] [$path_box yMax]]
 }
-set keepout_bbox [[lindex $blockages 0] getBBox]
-set keepout [list [$keepout_bbox xMin] [$keepout_bbox yMin] [$keepout_bbox xMax] [$keepout_bbox yMax]]
 set open_layers {M1 M2 M3 M4 M5 M6}
 set blocked {}
+set path_layers {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $keepout} {
+  set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {$corners eq $keepout} {
     lappend blocked [[$box getTechLayer] getName]
+  } elseif {$path ne "" && $corners eq $path} {
+    lappend path_layers [[$box getTechLayer] getName]
   }
 }
 if {[lsort $blocked] ne $open_layers} {
   error "the keep-out is blocked on [lsort $blocked], not on $open_layers"
+}
+if {$path ne "" && ([llength $path_layers] == 0 || [lindex $path 1] != [lindex $keepout 3])} {
+  error "the sensor path does not start at the keep-out's north edge or has no blocked layer"
 }
 lassign $die_box x0 y0 x1 y1
 lassign $keepout kx0 ky0 kx1 ky1
 set around_keepout [list \
   [list $x0 $y0 $x1 $ky0] [list $x0 $ky1 $x1 $y1] \
   [list $x0 $ky0 $kx0 $ky1] [list $kx1 $ky0 $x1 $ky1]]
+# on the path's layers the north box splits either side of the path
+set around_path $around_keepout
+if {$path ne ""} {
+  lassign $path px0 py0 px1 py1
+  set around_path [list \
+    [list $x0 $y0 $x1 $ky0] [list $x0 $ky1 $px0 $y1] [list $px1 $ky1 $x1 $y1] \
+    [list $x0 $ky0 $kx0 $ky1] [list $kx1 $ky0 $x1 $ky1]]
+}
 
 set handle [open $::env(HANDOFF_OUT) w]
 puts $handle "VERSION 5.8 ;"
@@ -100,11 +117,12 @@ foreach net_name {VDD VSS} use {POWER GROUND} {
 }
 
 # M1 to M6 blocked except over the keep-out, where the chip places its
-# sensor; M7 carries the top's signals over the keep-out, so it is blocked whole
+# sensor, and over its path on the path's layers; M7 carries the top's
+# signals over the keep-out, so it is blocked whole
 puts $handle "  OBS"
 foreach layer $open_layers {
   puts $handle "    LAYER $layer ;"
-  foreach box $around_keepout {
+  foreach box [expr {$layer in $path_layers ? $around_path : $around_keepout}] {
     puts $handle "      [rect $box]"
   }
 }

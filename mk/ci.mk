@@ -6,7 +6,7 @@ CHECK_ENV = BUILD_DIR=$(BUILD)/$(1) PARTITION_VIEWS=$(PARTITION_VIEWS) SDC=flow/
 
 .PHONY: ci ci-bench-partition ci-bench-top ci-early-partition ci-early-top ci-floorplan xcheck
 
-ci: ci-bench-partition ci-bench-top xcheck ci-flow ci-floorplan ci-early-partition ci-early-top
+ci: ci-bench-partition ci-bench-top xcheck ci-flow ci-floorplan ci-early-partition ci-early-top ci-eco
 
 ci-bench-partition:
 	signoff run signoff/vrf_partition.toml --only $(CI_CHECKS_PARTITION) --out $(SIGNOFF_OUT)/ci_partition

@@ -14,6 +14,8 @@ TARGETS_TOP_SIGNOFF ?= $(BUILD)/signoff/vrf_top/report.json
 TARGETS_FLOORPLAN_REPORT ?= $(BUILD)/checks/partition_floorplan.txt
 TARGETS_DIR ?= $(BUILD)/targets
 TARGETS_TIMEOUT ?= 3600
+# a layout with the sensor path gives its settings here
+SENSOR_PATH ?=
 TARGETS_OPENROAD := openroad -exit -no_init -threads 2
 
 .PHONY: target-checks
@@ -37,7 +39,7 @@ target-checks:
 	  timeout $(TARGETS_TIMEOUT) $(TARGETS_OPENROAD) flow/check_targets.tcl > $(TARGETS_DIR)/partition.log 2>&1 || status=1; \
 	DESIGN=vrf_top BUILD_DIR=$(BUILD)/vrf_top PARTITION_VIEWS=$(PARTITION_VIEWS) \
 	  SDC=flow/sdc/vrf_top_func.sdc INPUT=$(TARGETS_TOP_ODB) OUTPUT=$(TARGETS_DIR)/top.txt \
-	  TOP_SPEF=$(TARGETS_TOP_SPEF) PARTITION_LATENCY=$(TARGETS_LATENCY) \
+	  TOP_SPEF=$(TARGETS_TOP_SPEF) PARTITION_LATENCY=$(TARGETS_LATENCY) $(if $(SENSOR_PATH),SENSOR_PATH=$(SENSOR_PATH)) \
 	  timeout $(TARGETS_TIMEOUT) $(TARGETS_OPENROAD) flow/check_targets.tcl > $(TARGETS_DIR)/top.log 2>&1 || status=1; \
 	$(PYTHON_EXE) tools/check_targets.py --partition-figures $(TARGETS_DIR)/partition.txt \
 	  --top-figures $(TARGETS_DIR)/top.txt --floorplan-report $(TARGETS_FLOORPLAN_REPORT) \

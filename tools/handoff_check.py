@@ -16,6 +16,8 @@ OPEN_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6")
 LOW_GDS_LAYERS = {19, 20, 30, 40, 50, 60, 18, 21, 25, 35, 45, 55, 65}
 # the SRAM models have no layout, and the GDS stage lets their cells stay empty
 EMPTY_ALLOWED = re.compile(r"^fake")
+# via n joins Mn and Mn+1
+VIA_GDS_LAYERS = {1: (21,), 2: (25,), 3: (35,), 4: (45,), 5: (55,), 6: (65,)}
 
 
 class CheckError(Exception):
@@ -211,9 +213,10 @@ def overlaps(rect, box):
 
 def check_lef(report, views, layout, tolerance):
     report.line("LEF abstract against the final top database (um)")
-    die = keepout = None
+    die = keepout = path = None
+    path_layers = ()
     pins, supplies, straps = {}, {}, {}
-    instances = None
+    instances = path_instances = None
     for fields in layout:
         if fields[0] == "die":
             die = tuple(float(x) for x in fields[1:5])
@@ -221,12 +224,19 @@ def check_lef(report, views, layout, tolerance):
             keepout = tuple(float(x) for x in fields[1:5])
         elif fields[0] == "keepout_instances":
             instances = int(fields[1])
+        elif fields[0] == "path":
+            path = tuple(float(x) for x in fields[1:5])
+            path_layers = tuple(fields[5:])
+        elif fields[0] == "path_instances":
+            path_instances = int(fields[1])
         elif fields[0] in ("pin", "supply", "strap"):
             target = {"pin": pins, "supply": supplies, "strap": straps}[fields[0]]
             target.setdefault(fields[1], {}).setdefault(fields[2], []).append(
                 tuple(float(x) for x in fields[3:7]))
     if die is None or keepout is None or instances is None:
         raise CheckError("layout figures lack the die, the keep-out or its cell count")
+    if path is not None and (path_instances is None or not path_layers):
+        raise CheckError("layout figures give the sensor path without its layers or its cell count")
 
     size, lef_pins, obstructions = read_lef(views / "vrf_top.lef")
     report.verdict(abs(size[0] - (die[2] - die[0])) <= tolerance and abs(size[1] - (die[3] - die[1])) <= tolerance,
@@ -275,22 +285,29 @@ def check_lef(report, views, layout, tolerance):
     keepout_area = area(keepout)
     for layer in OPEN_LAYERS:
         rects = obstructions.get(layer, [])
-        over = [rect for rect in rects if overlaps(rect, keepout)]
+        open_areas = [keepout] + ([path] if layer in path_layers else [])
+        expected = die_area - sum(area(box) for box in open_areas)
+        over = [rect for rect in rects if any(overlaps(rect, box) for box in open_areas)]
         covered = sum(area(rect) for rect in rects)
-        report.verdict(not over and abs(covered - (die_area - keepout_area)) <= tolerance * die_area / 100,
-                       f"{layer} blocked {covered:.1f} um2 of {die_area - keepout_area:.1f} outside the keep-out, "
+        where = "the keep-out and the sensor path" if len(open_areas) > 1 else "the keep-out"
+        report.verdict(not over and abs(covered - expected) <= tolerance * die_area / 100,
+                       f"{layer} blocked {covered:.1f} um2 of {expected:.1f} outside {where}, "
                        f"{len(over)} shapes over it")
     covered = sum(area(rect) for rect in obstructions.get("M7", []))
     report.verdict(abs(covered - die_area) <= tolerance * die_area / 100,
                    f"M7 blocked {covered:.1f} um2 of {die_area:.1f}")
     report.verdict(not any(layer in obstructions for layer in ("M8", "M9")), "M8 and M9 carry no obstruction")
     report.verdict(instances == 0, f"keep-out {' '.join(f'{x:.3f}' for x in keepout)} holds {instances} instances")
-    return keepout, [fields for fields in layout if fields[0] == "block"]
+    if path is not None:
+        report.verdict(path_instances == 0 and path[1] == keepout[3] and path[3] == die[3],
+                       f"sensor path {' '.join(f'{x:.3f}' for x in path)} on {' '.join(path_layers)} "
+                       f"holds {path_instances} instances")
+    return keepout, (path, path_layers), [fields for fields in layout if fields[0] == "block"]
 
 
 # GDS
 
-def check_gds(report, views, source, keepout, blocks, tolerance):
+def check_gds(report, views, source, keepout, path, blocks, tolerance):
     report.line("GDS")
     import klayout.db as db
 
@@ -339,20 +356,34 @@ def check_gds(report, views, source, keepout, blocks, tolerance):
     report.verdict(all(EMPTY_ALLOWED.match(name) for name in empty),
                    f"empty cells: {' '.join(empty) if empty else 'none'}")
 
-    unit = layout.dbu
-    region = db.Box(round(keepout[0] / unit) + 1, round(keepout[1] / unit) + 1,
-                    round(keepout[2] / unit) - 1, round(keepout[3] / unit) - 1)
-    inside = 0
-    for layer in layout.layer_indexes():
-        info = layout.get_info(layer)
-        if info.layer not in LOW_GDS_LAYERS:
-            continue
-        iterator = top.begin_shapes_rec_overlapping(layer, region)
-        while not iterator.at_end():
-            if not iterator.shape().is_text():
-                inside += 1
-            iterator.next()
+    def shapes_over(box, numbers):
+        """shapes of the named GDS layers over a box, its edges left out"""
+        unit = layout.dbu
+        region = db.Box(round(box[0] / unit) + 1, round(box[1] / unit) + 1,
+                        round(box[2] / unit) - 1, round(box[3] / unit) - 1)
+        inside = 0
+        for layer in layout.layer_indexes():
+            if layout.get_info(layer).layer not in numbers:
+                continue
+            iterator = top.begin_shapes_rec_overlapping(layer, region)
+            while not iterator.at_end():
+                if not iterator.shape().is_text():
+                    inside += 1
+                iterator.next()
+        return inside
+
+    inside = shapes_over(keepout, LOW_GDS_LAYERS)
     report.verdict(inside == 0, f"{inside} shapes on M1 to M6 or their vias over the keep-out")
+
+    box, layers = path
+    if box is not None:
+        numbers = set()
+        for name in layers:
+            metal = int(name[1:])
+            numbers.add(19 if metal == 1 else 10 * metal)
+            numbers.update(VIA_GDS_LAYERS.get(metal - 1, ()), VIA_GDS_LAYERS.get(metal, ()))
+        inside = shapes_over(box, numbers)
+        report.verdict(inside == 0, f"{inside} shapes on {' '.join(layers)} or their vias over the sensor path")
 
 
 def check_copies(report, views, sources):
@@ -421,10 +452,10 @@ def main():
     try:
         check_timing(report, args.views, args.work, args.tolerance_ps)
         report.line()
-        keepout, blocks = check_lef(report, args.views, read_figures(args.work / "layout.txt"),
+        keepout, path, blocks = check_lef(report, args.views, read_figures(args.work / "layout.txt"),
                                     args.tolerance_um)
         report.line()
-        check_gds(report, args.views, args.top_gds, keepout, blocks, args.tolerance_um)
+        check_gds(report, args.views, args.top_gds, keepout, path, blocks, args.tolerance_um)
         report.line()
         check_copies(report, args.views, sources)
         report.line()
