@@ -21,8 +21,8 @@ RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 VERSIONS := $(BUILD)/tool_versions.txt
 PARTITION_VIEWS := $(BUILD)/vrf_partition/views
 
-.PHONY: all place-partition place-top final-partition final-top signoff own-checks power-sources ci-flow clean-partition clean-top FORCE
-all: final-partition final-top handoff
+.PHONY: all place-partition place-top final-partition final-top signoff signoff-frozen own-checks power-sources ci-flow clean-partition clean-top FORCE
+all: final-partition final-top handoff eco-handoff
 
 # a stamp holds the hash of what a stage reads, and is rewritten only when
 # that hash changes, so stages follow content rather than file dates
@@ -204,7 +204,12 @@ ci-flow: $(P)/reports/ci_check.txt
 # when the partition fails, so that both lists of misses are current
 SIGNOFF_TIMEOUT ?= 36000
 SIGNOFF_ARGS ?=
-signoff: final-partition final-top
+# make signoff signs off what is released: the frozen databases are built
+# first, then ECO round 1 on them (mk/eco.mk), its two levels and their own
+# checks; signoff-frozen signs off the frozen databases themselves
+signoff: eco-signoff
+
+signoff-frozen: final-partition final-top
 	status=0; \
 	timeout $(SIGNOFF_TIMEOUT) signoff run signoff/vrf_partition.toml --out $(BUILD)/signoff/vrf_partition $(SIGNOFF_ARGS) || status=1; \
 	timeout $(SIGNOFF_TIMEOUT) signoff run signoff/vrf_top.toml --out $(BUILD)/signoff/vrf_top $(SIGNOFF_ARGS) || status=1; \

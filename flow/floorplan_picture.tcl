@@ -60,13 +60,13 @@ proc draw_floorplan {} {
     legend "u_spine spine input registers (E5)" green
     legend "u_spine spine output registers (E6)" magenta
 
-    if {[llength [$block getBlockages]] == 0} {
-      error "no placement blockage for the sensor keep-out"
-    }
-    foreach blockage [$block getBlockages] {
-      set box [$blockage getBBox]
-      add_label -position [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-        [expr {[$box yMax] / double($dbu) + 3.0}]] -color white -size 12 "sensor keep-out"
+    source [file dirname [info script]]/sensor_areas.tcl
+    lassign [sensor_areas $block] box path
+    add_label -position [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+      [expr {[$box yMax] / double($dbu) + 3.0}]] -color white -size 12 "sensor keep-out"
+    if {$path ne ""} {
+      add_label -position [list [expr {[$path xMax] / double($dbu) + 8.0}] \
+        [expr {([$path yMin] + [$path yMax]) / 2.0 / $dbu}]] -color white -size 12 "sensor path"
     }
   } else {
     # partition stations next to the spine

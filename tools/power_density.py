@@ -215,10 +215,16 @@ def main():
         lines.append("the peak bin holds no macro")
     lines.append(f"peak bin outside macros {cell_density[cell_index]:.0f} W/cm2 at x "
                  f"{die['x0'] + (cell_index[1] + 0.5) * args.bin:.1f}, y {die['y0'] + (cell_index[0] + 0.5) * args.bin:.1f} um")
+    # a blockage that reaches the die's north edge is the sensor's path
+    def area_name(box):
+        return "sensor path" if abs(box["y1"] - die["y1"]) < 1e-3 else "sensor keep-out"
+
     for box in keepouts:
-        lines.append(f"placement blockage (sensor keep-out) x {box['x0']:.3f} to {box['x1']:.3f}, "
+        name = area_name(box)
+        where = "path" if name == "sensor path" else "keep-out"
+        lines.append(f"placement blockage ({name}) x {box['x0']:.3f} to {box['x1']:.3f}, "
                      f"y {box['y0']:.3f} to {box['y1']:.3f} um: peak bin {distance(peak_x, peak_y, box):.1f} um away")
-        lines.append(f"density inside the keep-out: at most "
+        lines.append(f"density inside the {where}: at most "
                      f"{density[int(box['y0'] // args.bin):int(box['y1'] // args.bin) + 1, int(box['x0'] // args.bin):int(box['x1'] // args.bin) + 1].max():.0f} W/cm2 (bins that touch it)")
         centres_x = die["x0"] + (np.arange(density.shape[1]) + 0.5) * args.bin
         centres_y = die["y0"] + (np.arange(density.shape[0]) + 0.5) * args.bin
@@ -228,11 +234,11 @@ def main():
         for reach in (10.0, 20.0, 50.0):
             near = np.where(gap <= reach, density, -1.0)
             index = np.unravel_index(np.argmax(near), density.shape)
-            lines.append(f"highest bin within {reach:g} um of the keep-out {density[index]:.0f} W/cm2 at x "
+            lines.append(f"highest bin within {reach:g} um of the {where} {density[index]:.0f} W/cm2 at x "
                          f"{centres_x[index[1]]:.1f}, y {centres_y[index[0]]:.1f} um")
         hot = np.where(density >= 0.9 * peak, gap, np.inf)
         index = np.unravel_index(np.argmin(hot), density.shape)
-        lines.append(f"nearest bin at 90% of the peak or more: {gap[index]:.1f} um from the keep-out, "
+        lines.append(f"nearest bin at 90% of the peak or more: {gap[index]:.1f} um from the {where}, "
                      f"{density[index]:.0f} W/cm2 at x {centres_x[index[1]]:.1f}, y {centres_y[index[0]]:.1f} um")
     if abs(total - reported) > 0.02 * reported:
         lines.append(f"FAIL: mapped power differs from the sign-off figure by more than 2%")
@@ -277,7 +283,8 @@ def main():
         "-annotate", f"+{width // 2 - 30}+{height + 74}", f"{high:.0f}",
         "-annotate", f"+{width // 2 + 30}+{height + 52}", f"peak {peak:.0f} (green box)",
         "-annotate", f"+{width // 2 + 30}+{height + 72}",
-        "grey: macro outlines" + (", cyan: sensor keep-out" if keepouts else ""),
+        "grey: macro outlines" + (", cyan: " + " and ".join(sorted({area_name(box) for box in keepouts}, reverse=True))
+                                  if keepouts else ""),
         args.png,
     ]
     subprocess.run(command, check=True)

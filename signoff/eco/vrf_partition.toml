@@ -6,12 +6,15 @@ synth = "build/eco/vrf_partition/1_synth.v"
 odb = "build/eco/vrf_partition/final.odb"
 gds = "build/eco/vrf_partition/final.gds"
 
-# ECO round 1 on the released partition: the patched ring node's cones and
-# the hold and slew repair of the flow's ECO stage; every other cell stays
-# where it was
+# ECO round 1 on the released partition: the patched ring node's cones
+# replace the old ones, and every other cell stays where it was
 [frozen]
 start = "build/vrf_partition/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+# the old cones of the changed registers, which the patch leaves without
+# loads and removes; reports/eco_patch.txt of the round lists them
+except = ["_19778_", "_19781_", "_19782_", "_19787_", "_19788_", "_19790_", "_19791_", "_19792_", "_19793_", "_19794_", "_19795_", "_19796_", "_19797_", "_19798_", "_19799_", "_19800_", "_19801_", "_19802_", "_19803_", "_19804_", "_19805_", "_19806_", "_19807_", "_19808_", "_20377_", "_20378_", "_20385_", "_20386_", "_20387_", "_20400_", "place2347"]
+reason = "cells of the ring node's old next-state logic for parity_clear, parity_seen and parity_seen_index, replaced by the cones of the patched netlist"
 
 [[macro]]
 name = "fakeregfile_64x64"
