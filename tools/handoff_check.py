@@ -307,7 +307,7 @@ def check_lef(report, views, layout, tolerance):
 
 # GDS
 
-def check_gds(report, views, source, keepout, path, blocks, tolerance):
+def check_gds(report, views, source, keepout, sensor_path, blocks, tolerance):
     report.line("GDS")
     import klayout.db as db
 
@@ -375,7 +375,7 @@ def check_gds(report, views, source, keepout, path, blocks, tolerance):
     inside = shapes_over(keepout, LOW_GDS_LAYERS)
     report.verdict(inside == 0, f"{inside} shapes on M1 to M6 or their vias over the keep-out")
 
-    box, layers = path
+    box, layers = sensor_path
     if box is not None:
         numbers = set()
         for name in layers:

@@ -13,7 +13,7 @@
    localparam real NEVER = 1.0e15;
    localparam int  POWER_MIN_CYCLES = 2000;
    localparam int  POWER_PERMUTES = 2048;
-@@ -115,6 +121,11 @@
+@@ -115,6 +121,12 @@
    int      reset_commands = 0;
    int      last_reset_commands = 0;
    int      short_pulses = 0;
@@ -21,11 +21,12 @@
 +  int      clear_reads = 0;
 +  int      clear_kept = 0;
 +  int      clear_dropped = 0;
++  int      clear_before = 0;
 +  int      parity_set_before_sweep = 0;
  
    // core domain history, indexed by clk edge number
    typedef struct {
-@@ -266,6 +277,15 @@
+@@ -266,6 +278,15 @@
    parity_event_t parity_log [$];
    parity_clear_t clear_log [$];
  
@@ -41,7 +42,7 @@
    int        parse_position = 0;
    bit [1:0]  parse_command;
    bit        parse_addressed;
-@@ -1168,6 +1188,7 @@
+@@ -1168,6 +1189,7 @@
            ring_errors++;
            fail($sformatf("index byte = %h after status %h (candidates %p)", ring_tx_data, status_seen, index_candidates));
          end
@@ -49,7 +50,7 @@
        end
        default: begin
          if (expect_tx_mode == 3) header_checks++;
-@@ -2422,6 +2443,176 @@
+@@ -2422,6 +2444,190 @@
      wait_core_idle();
    endtask
  
@@ -77,8 +78,8 @@
 +    return k;
 +  endfunction
 +
-+  // two clears, an error in their drop window and one just after it, then status reads back to back from
-+  // lead ring cycles after the second clear
++  // two clears, an error around the second header and one just after its drop window, then status reads back
++  // to back from lead ring cycles after the second clear
 +  task automatic clear_twice(int spacing, int lead, int offset, bit [7:0] early, bit [7:0] late);
 +    ring_frame first;
 +    ring_frame second;
@@ -156,6 +157,20 @@
 +      end
 +    end
 +
++    // clear status sets parity to 0, so an error before the second header shows in no later read, whether the
++    // first clear dropped it or not
++    if (early_time < second_time) begin
++      clear_before++;
++      foreach (clear_answers[j]) begin
++        if (clear_answers[j].edge_at - 1 > second_clear && clear_answers[j].status[2] &&
++            clear_answers[j].index == early) begin
++          fail($sformatf("%s: the read at ring edge %0d shows the error of clk edge %0d, which came before the second header at ring edge %0d",
++                         what, clear_answers[j].edge_at - 2, early_e4, second_clear));
++          break;
++        end
++      end
++    end
++
 +    // a kept error shows in every status slot that reaches the node SHOW_DELAY or more ring edges after the
 +    // later of its E4 and the window's end
 +    if (shown >= 0 && shown_index == early) begin
@@ -163,7 +178,7 @@
 +      clear_kept++;
 +    end else begin
 +      due = ring_edge_before(late_time);
-+      clear_dropped++;
++      if (early_time >= second_time) clear_dropped++;
 +    end
 +    due = (due > window_end ? due : window_end) + SHOW_DELAY;
 +    foreach (clear_answers[j]) begin
@@ -208,8 +223,8 @@
 +    wait_core_idle();
 +    if (parity_good(pattern_value[early]) || parity_good(pattern_value[late])) fail("testbench: a bad row has good parity");
 +
-+    // at the top the spine input register delays the headers by a ring cycle, so the errors start a ring
-+    // cycle earlier here; a lost flag may show in one status slot only, so the reads start at each phase
++    // the errors start a ring cycle before the second header; a lost flag may show in one status slot only,
++    // so the reads start at each phase
 +    for (int spacing = 1; spacing <= CLEAR_SPACINGS; spacing++)
 +      for (int lead = 1; lead <= CLEAR_LEADS; lead++)
 +        for (int offset = CLEAR_EARLIEST; offset <= CLEAR_LATEST; offset++) clear_twice(spacing, lead, offset, early, late);
@@ -219,14 +234,14 @@
 +    wait_ring(CLEAR_WINDOW + 2);
 +    status_read(2'd0);
 +    wait_core_idle();
-+    $display("parity_clear: %0d cases, %0d status reads, error in the drop window kept in %0d and dropped in %0d",
-+             clear_cases, clear_reads, clear_kept, clear_dropped);
++    $display("parity_clear: %0d cases, %0d status reads, error before the second header in %0d, in the drop window kept in %0d and dropped in %0d",
++             clear_cases, clear_reads, clear_before, clear_kept, clear_dropped);
 +  endtask
 +
    task automatic test_ring();
      ring_frame f;
      read_pct = 20;
-@@ -2646,7 +2837,9 @@
+@@ -2646,7 +2852,9 @@
        require(status_overrun_set > 0 && status_staged_set > 0, "overrun or staged never read as set");
        require(flushed_commits > 0, "no commit sampled with the flush while a row was staged");
      end
@@ -237,7 +252,7 @@
      if (test_name == "core_reset" || test_name == "both_resets") begin
        require(short_pulses == 10, "core reset pulses missing");
        require(station_pass.exists("rst pulse cancels") && station_pass["rst pulse cancels"] > 0, "no rst pulse probe ran");
-@@ -2706,6 +2899,7 @@
+@@ -2706,6 +2914,7 @@
      clk_low = real'(period_fs - period_fs / 2) / 1.0e6;
      ring_phase = real'($urandom % 10000) / 1000.0;
      watchdog_ns = 400000.0 + 200000.0 * period;
@@ -245,7 +260,7 @@
      for (int i = 0; i < HISTORY; i++) begin
        ops[i] = '{default: '0};
        rst_at[i] = 1'b1;
-@@ -2833,7 +3027,7 @@
+@@ -2833,7 +3042,7 @@
      wait (setup_done);
      case (test_name)
        "stations", "permute", "random": power_up(10);
@@ -254,7 +269,7 @@
        default:                        power_up(6);
      endcase
      case (test_name)
-@@ -2841,12 +3035,17 @@
+@@ -2841,12 +3050,17 @@
        "regfile":     test_regfile();
        "permute":     test_permute();
        "patterns":    test_patterns();

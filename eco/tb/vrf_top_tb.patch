@@ -1,20 +1,21 @@
 --- a/tb/vrf_top_tb.sv
 +++ b/tb/vrf_top_tb.sv
-@@ -14,6 +14,13 @@
+@@ -14,6 +14,14 @@
    localparam int KIND_STATUS = 1;
    localparam int KIND_INDEX  = 2;
  
 +  localparam int CLEAR_WINDOW   = 12;
 +  localparam int SHOW_DELAY     = 5;
 +  localparam int CLEAR_SPACINGS = 10;
-+  localparam int CLEAR_OFFSETS  = 16;
++  localparam int CLEAR_EARLIEST = -11;
++  localparam int CLEAR_LATEST   = 5;
 +  localparam int CLEAR_LEADS    = 3;
 +  localparam int CLEAR_READS    = 10;
 +
    typedef struct packed {
      vector_t    data;
      byte_mask_t mask;
-@@ -185,6 +192,11 @@
+@@ -185,6 +193,12 @@
    int     all_written = 0;
    int     none_written = 0;
  
@@ -22,11 +23,12 @@
 +  int     clear_reads = 0;
 +  int     clear_kept = 0;
 +  int     clear_dropped = 0;
++  int     clear_before = 0;
 +
    // power window, from the first permute's write to the last permute's issue + 1
    longint  power_from_edge = NEVER;
    longint  power_to_edge = NEVER;
-@@ -1430,6 +1442,134 @@
+@@ -1430,6 +1444,155 @@
        $display("parity: %0d status answers, %0d with the watched flag", status_answers, watch_flag_seen);
      endtask
  
@@ -55,17 +57,17 @@
 +      return rows;
 +    endfunction
 +
-+    // two clears to one node, an error in their drop window and one just after it, then status reads back to
-+    // back from lead ring cycles after the second clear
++    // two clears to one node, an error around the second header's arrival there and one just after its drop
++    // window, then status reads back to back from lead ring cycles after the second clear
 +    task automatic clear_twice(int node, int spacing, int lead, int offset, int early, int late);
-+      longint     first_clear, second_clear, window_end, early_e4, late_e4, due;
-+      realtime    second_time;
++      longint     first_clear, second_clear, node_clear, window_end, early_e4, late_e4, due;
++      realtime    second_time, node_time, early_time;
 +      int         ids [$];
 +      int         shown_read = -1;
 +      logic [7:0] shown_index;
 +      logic [7:0] status [CLEAR_READS];
 +      logic [7:0] index [CLEAR_READS];
-+      string      what = $sformatf("node %0d, clears %0d ring cycles apart, reads from %0d after the second, error %0d clk cycles after it",
++      string      what = $sformatf("node %0d, clears %0d ring cycles apart, reads from %0d after the second, error %0d clk cycles from the second at the node",
 +                                   node, spacing, lead, offset);
 +
 +      ring_drain();
@@ -80,8 +82,12 @@
 +      for (int j = 0; j < CLEAR_READS; j++)
 +        ids.push_back(send_frame(read_status_frame(node, 8'(rand64()), 8'(rand64()), 4'(rand64()))));
 +
++      // the node samples the header behind the spine input register and the nodes before it
++      node_clear = second_clear + 1 + node;
 +      second_time = ring_edge_time + real'(second_clear - rcyc) * ring_period_ns;
-+      early_e4 = core_edge_from(second_time) + offset;
++      node_time = ring_edge_time + real'(node_clear - rcyc) * ring_period_ns;
++      early_e4 = core_edge_from(node_time) + offset;
++      early_time = core_edge_time + real'(early_e4 - cyc) * period_ns;
 +      late_e4 = core_edge_from(second_time + real'(CLEAR_WINDOW) * ring_period_ns);
 +      issue_at(early_e4 - 4, make_op(0, 1, 0, 0, rand_below(REGISTERS), 0, rand_below(REGISTERS), early));
 +      issue_at(late_e4 - 4, make_op(0, 1, 0, 0, rand_below(REGISTERS), 0, rand_below(REGISTERS), late));
@@ -108,6 +114,20 @@
 +      end
 +      ring_release_edge = 0;
 +
++      // clear status sets parity to 0, so an error before the second header reaches the node shows in no later
++      // read, whether the first clear dropped it or not
++      if (early_time < node_time) begin
++        clear_before++;
++        foreach (ids[j]) begin
++          if (frame_first[ids[j]] + 2 + node > node_clear && status[j][STATUS_PARITY] === 1'b1 &&
++              index[j] === 8'(early)) begin
++            mismatch($sformatf("%s: the read at ring edge %0d shows the error of clk edge %0d, which came before the second header reached the node at ring edge %0d",
++                               what, frame_first[ids[j]], early_e4, node_clear));
++            break;
++          end
++        end
++      end
++
 +      // a kept error shows in every status slot that reaches the node SHOW_DELAY or more ring edges after the
 +      // later of its E4 and the window's end
 +      if (shown_read >= 0 && shown_index === 8'(early)) begin
@@ -115,7 +135,7 @@
 +        clear_kept++;
 +      end else begin
 +        due = ring_edge_before(late_e4);
-+        clear_dropped++;
++        if (early_time >= node_time) clear_dropped++;
 +      end
 +      due = (due > window_end ? due : window_end) + SHOW_DELAY;
 +      foreach (ids[j]) begin
@@ -137,19 +157,22 @@
 +      late = fresh_high_index();
 +      load_pattern(late, bad_parity_pattern());
 +
-+      // a lost flag may show in one status slot only, so the reads start at each phase
-+      for (int node = 0; node < 2; node++)
++      // the errors start a ring cycle before the second header reaches the node; a lost flag may show in one
++      // status slot only, so the reads start at each phase
++      for (int node = 0; node < PARTITIONS; node++)
 +        for (int spacing = 1; spacing <= CLEAR_SPACINGS; spacing++)
 +          for (int lead = 1; lead <= CLEAR_LEADS; lead++)
-+            for (int offset = 0; offset <= CLEAR_OFFSETS; offset++) clear_twice(node, spacing, lead, offset, early, late);
++            for (int offset = CLEAR_EARLIEST; offset <= CLEAR_LATEST; offset++)
++              clear_twice(node, spacing, lead, offset, early, late);
 +
 +      ring_drain();
 +      wait_ring(rcyc + 20);
 +      for (int p = 0; p < PARTITIONS; p++) clear_status(p);
 +      for (int p = 0; p < PARTITIONS; p++) expect_status("after the sweep", p, 8'h80, 8'h00);
-+      $display("parity_clear: %0d cases, %0d status reads, error in the drop window kept in %0d and dropped in %0d",
-+               clear_cases, clear_reads, clear_kept, clear_dropped);
-+      if (clear_cases != 2 * CLEAR_SPACINGS * CLEAR_LEADS * (CLEAR_OFFSETS + 1)) mismatch("parity_clear: cases missing");
++      $display("parity_clear: %0d cases, %0d status reads, error before the second header in %0d, in the drop window kept in %0d and dropped in %0d",
++               clear_cases, clear_reads, clear_before, clear_kept, clear_dropped);
++      if (clear_cases != PARTITIONS * CLEAR_SPACINGS * CLEAR_LEADS * (CLEAR_LATEST - CLEAR_EARLIEST + 1))
++        mismatch("parity_clear: cases missing");
 +    endtask
 +
 +    task automatic test_parity_clear();
@@ -161,15 +184,15 @@
      // test: named
  
      function automatic int bit_reverse7(int i);
-@@ -1901,6 +2041,7 @@
+@@ -1901,6 +2064,7 @@
        case (test_name)
          "workload": limit_ns = 200000.0;
          "resets":   limit_ns = 1000000.0;
-+        "parity", "parity_clear": limit_ns = 1000000.0;
++        "parity", "parity_clear": limit_ns = 2000000.0;
          default:    limit_ns = 150000.0;
        endcase
        #(limit_ns);
-@@ -2072,7 +2213,11 @@
+@@ -2072,7 +2236,11 @@
        "workload": env.test_workload();
        "lanes":    env.test_lanes();
        "ring":     env.test_ring();
