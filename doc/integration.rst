@@ -5,12 +5,15 @@ Egilsay-VRF is delivered as one hard macro, ``vrf_top``, placed once in
 each DSP of the SoC. It contains four placed copies of the hardened
 partition ``vrf_partition`` (``u_partition0`` to ``u_partition3``, west to
 east) and the spine logic between the inner two. Partitions 2 and 3 are
-placed mirrored about their vertical axis (MY). The figures in this chapter
-come from top run 19, built on partition run 17. The release run (run 20)
-rebuilt both from a clean checkout unchanged and signed both levels off
-(SIGNOFF PASS, also with ``--release``). Releases 1.1 and 1.2 keep that
-layout; release 1.2 adds power goals to the sign-off limits, which the
-layout misses (see Power), so its sign-off runs end SIGNOFF OPEN.
+placed mirrored about their vertical axis (MY). The delivered layout is
+release 1.3: release 1.0's layout (top run 19 on partition run 17, rebuilt
+unchanged and signed off by the release run, run 20) with ECO round 1 on
+it, which mends the ring node's parity clear handshake and leaves the
+sensor path (see Sensor keep-out). The round keeps the outline, the
+partitions' places, every pin and the pin orders. Figures in this chapter
+come from run 28, the round's build, unless a section names another run.
+Release 1.2's power goals are missed (see Power), so the round's sign-off
+runs end SIGNOFF OPEN.
 
 Outline and orientation
 -----------------------
@@ -166,16 +169,43 @@ Sensor keep-out
 
 The chip places its thermal sensor in the keep-out, a box of 24 x 30 um on
 the die's vertical centre line with its centre 24 um north of the die
-centre. Inside it the block has no cells and no wires or vias on M1 to M6
-(target checks, top run 19), and the abstract leaves M1 to M6 open there.
+centre. Inside it the block has no cells and no wires or vias on M1 to M6,
+and the abstract leaves M1 to M6 open there.
 
-M7 and above over the keep-out belong to the block. Its M7 supply straps
-and two of its M7 signal nets (both in the ``scan_en`` tree) cross the
-box, and its M8 and M9 supply grid covers it as it covers the whole
-block. The abstract therefore keeps M7 obstructed over the box, and the
-chip may route nothing over the keep-out on M7 to M9. Note that the
-abstract also obstructs M1 to M7 all round the box, so the sensor's wires
-cannot leave the box on any layer of the block.
+The sensor's wires leave the box through the sensor path, which runs from
+the box's north edge to the die's north edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - area
+     - x (um)
+     - y (um)
+     - open layers
+   * - sensor keep-out
+     - 252.288 to 276.288
+     - 81.960 to 111.960
+     - M1 to M6
+   * - sensor path
+     - 259.920 to 264.672 (4.752 wide)
+     - 111.960 to 145.920
+     - M3 and M5
+
+The path holds no cells of the block and none of its wires, vias or supply
+shapes on M3 and M5, and the abstract leaves M3 and M5 open over it (target
+checks and hand-off check of ECO round 1). M3 and M5 are the vertical
+layers below the top's M6 straps, so the path takes wires that run north
+and south, 132 tracks of M3 and 99 of M5 at the kit's pitches. The block keeps M1, M2, M4 and M6 over
+the path for its rails and for the spine's wires that cross it from east to
+west, since the top has no horizontal signal layer above M6. The path lies
+between two pairs of the top's M5 straps (at x 259.44 and 264.84 um), and
+its width keeps 0.17 um to each.
+
+M7 and above over the keep-out and the path belong to the block. Its M7
+supply straps and some M7 signal nets cross both, and its M8 and M9 supply
+grid covers them as it covers the whole block. The abstract therefore keeps
+M7 obstructed over the whole die, and the chip may route nothing over the
+keep-out or the path on M7 to M9.
 
 Clocks
 ------
@@ -232,11 +262,11 @@ reports of top run 19 (``func``, the same in ``shift``):
      - 235.9 to 239.7
      - 24
 
-The partitions' registers sit at 437.1 to 449.8 ps on ``clk`` and 363.1 to
-377.7 ps on ``ring_clk`` at SS (target checks of top run 19, on the
-extracted top with the insertion delay of partition run 17). The spine's
-port registers arrive within 11.6 ps of the ``clk`` mean at SS, the
-largest at ``u_spine.issue_rb_q[5]_reg``. The port budgets allow 45.2 ps.
+The partitions' registers sit at 437.1 to 449.8 ps on ``clk`` and 363.2 to
+377.8 ps on ``ring_clk`` at SS (target checks of run 28, on the extracted
+top with the partition's insertion delay). The spine's port registers
+arrive within 11.9 ps of the ``clk`` mean at SS in run 28's sign-off, the
+largest at ``u_spine.issue_read_q_reg``. The port budgets allow 45.2 ps.
 The timing models carry these arrivals in their port arcs.
 
 Port timing
@@ -319,8 +349,8 @@ Scan is full, with ten chains, each on one clock. In ``shift``
 ``scan_in[k]`` to ``scan_out[k]``. ``scan_en`` must be 0 in ``func``. It
 also drives the test enable of every clock gate, so every gated clock runs
 while it is 1. The lengths come from the scan chain reports of top run 19
-and partition run 17, and the scan shift test passes on both final
-netlists.
+and of run 28's partition, whose chain 1 holds the ECO round's new
+register, and the scan shift test passes on both final netlists of run 28.
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +366,7 @@ netlists.
    * - 1, 3, 5, 7
      - ``ring_clk``
      - partition 0, 1, 2, 3
-     - 294
+     - 295
    * - 8
      - ``clk``
      - spine
@@ -440,11 +470,13 @@ spread over each macro's area (run 21). Within a partition, outside the
 macros, the densest bin is 2,870 W/cm2 in the channels between the bank
 pairs, where the banks' clock buffers stand (2 um bins). In the top's own
 logic the densest bin is 1,314 W/cm2 at the clock trunk root on the die's
-south edge (x 266, y 2 um, 4 um bins). The sensor keep-out itself holds no
-cells. The hottest bin within 10 um of it draws 310 W/cm2 and within 20 um
-833 W/cm2, both spine logic to its north-east, and the nearest bank at 90%
-of the peak or more is 29.7 um away in partition 2. The record of run 21
-shows both levels' maps, drawn by ``make power-density``.
+south edge (x 266, y 2 um, 4 um bins). The sensor keep-out and its path
+hold no cells. The hottest bin within 10 um of the keep-out draws
+303 W/cm2 and within 20 um 833 W/cm2, both spine logic to its north-east,
+and the nearest bank at 90% of the peak or more is 29.7 um away in
+partition 2 (run 28's maps; run 21's gave 310 W/cm2 within 10 um before
+the round moved cells out of the path). The record of run 21 shows both
+levels' maps, drawn by ``make power-density``.
 
 Timing models
 -------------
@@ -482,16 +514,17 @@ Timing models
      - 1
 
 The Liberty models are written from the flat extracted design in ``func``,
-one per corner. At the top the sign-off run of top run 19 meets setup by
-95.4 ps at SS and hold by 12.1 ps at FF, and flat timing of both levels
-meets setup by 8.2 ps and hold by 6.3 ps, the worst of its four partition
+one per corner. At the top the sign-off run of run 28 meets setup by
+95.4 ps at SS and hold by 12.0 ps at FF, and flat timing of both levels
+meets setup by 9.2 ps and hold by 5.6 ps, the worst of its four partition
 contexts.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff/`` and checks each
-against its source (``tools/handoff_check.py``).
+``make eco-handoff`` writes release 1.3's views into ``build/eco/handoff/``
+and checks each against its source (``tools/handoff_check.py``); ``make
+handoff`` does the same for the frozen databases in ``build/handoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -506,7 +539,8 @@ against its source (``tools/handoff_check.py``).
    * - ``vrf_top.lef``
      -
      - outline, the M5 signal pins as placed, M1 to M7 obstructed except the
-       keep-out on M1 to M6, the M8 and M9 straps as VDD and VSS pins
+       keep-out on M1 to M6 and the sensor path on M3 and M5, the M8 and M9
+       straps as VDD and VSS pins
    * - ``vrf_top_SS.lib``, ``vrf_top_TT.lib``, ``vrf_top_FF.lib``
      - SS, TT, FF; ``func``
      - timing model written from the flat extracted design, one corner per

@@ -45,6 +45,35 @@ Top-level runs
 The workload run measured 1132.5 Gb/s on the RTL (signoff bench figure
 ``bench_permute_gbps``), against at least 1130.
 
+ECO round 1 runs
+----------------
+
+ECO round 1 adds a clear sweep to the ``parity`` run of both benches, as
+patches in ``eco/tb`` that the build applies to copies of the frozen
+benches. After the run's own parity checks, two clear-status frames go to
+one node at every spacing from 1 to 10 ``ring_clk`` cycles, and a permute
+of a bad-parity pattern has its E4 at each ``clk`` cycle around the second
+header: in the partition from 11 cycles before to 16 after the header's
+sample on ``ring_rx``, at the top on all four nodes from 11 cycles before
+to 5 after the header reaches the node. A second bad pattern has its E4
+just after the drop window. Ten status reads follow, every 3 ``ring_clk``
+cycles, starting 1, 2 and 3 cycles after the second header. The run fails
+when a read shows ``parity`` and a later one does not, when the index
+changes while the flag is set or names neither error, when a read after
+the second header reaches the node shows an error whose E4 came before it,
+and when a read whose status slot reaches the node 5 or more edges after an
+error's E4 and the end of its drop window does not show it. A copy of the
+node that never captures the flag and one that blanks it for 16 cycles
+after a clear both fail it, and so does each mutant of the round's new
+logic that survived the sweep's first form (a pending clear that never
+raises its request, ``clear_pending`` left out of ``clear_in_progress``,
+and the ring reset inverted in the pending flag's reset).
+
+``make eco-bench-released`` runs the patched benches on the frozen RTL and
+passes only if exactly the ``parity`` runs fail, which they do (partition
+seed 5, top seeds 1 and 2); on the patched RTL all twelve runs of each
+bench pass. ``+test=parity_clear`` runs the sweep alone.
+
 Power window
 ------------
 
@@ -152,7 +181,8 @@ Gate-level runs
 The sign-off tool's gatesim check runs every bench run on the synthesized
 and on the final netlist, from three random starts and from all ones; at
 the top the partitions are simulated from their RTL. In runs 20 and 22, releases 1.0 and 1.1,
-all 24 runs passed at each level. Both benches print the pipeline's latencies as
+all 24 runs passed at each level, and in run 28 (release 1.3) all 24 runs
+of the round's patched benches passed on its netlists. Both benches print the pipeline's latencies as
 ``LATENCY`` lines and fail when one exceeds its limit. On the final
 partition netlist the ``stations`` run prints::
 
@@ -181,7 +211,9 @@ kit's Liberty files. A chain passes only if exactly one delay and one
 polarity reproduce the shifted pattern, and they equal the traced length,
 the traced polarity and the flow's chain report (``tests/scan/README.md``).
 On run 20 both partition chains (2,576 and 294 flip-flops) pass in 43 s,
-and all ten top chains in 94 s. Broken copies of the netlist (an SI pin
+and all ten top chains in 94 s. On run 28, ECO round 1, chain 1 holds the
+round's new register (295 flip-flops), and every chain of both levels
+passes (42 s and 83 s). Broken copies of the netlist (an SI pin
 moved, a chain element removed, one SE pin tied low) each fail.
 
 Scan enable proof
@@ -192,9 +224,9 @@ held low there. ``make scan-enable-proof`` reads both final netlists and the
 kit's Liberty, propagates ``scan_en`` at 0 and at 1, and requires SE to
 follow ``scan_en`` on every scan flip-flop and every clock gate's test pin,
 and each scan input to reach only SI pins through buffers. On run 20 it
-passes on 13,786 scan flip-flops and 57 clock gates. It fails on netlist
-copies with one SE tied high, one SE tied low, or a scan input wired to a D
-pin, and on a missing Liberty file.
+passes on 13,786 scan flip-flops and 57 clock gates, and on run 28 on
+13,790. It fails on netlist copies with one SE tied high, one SE tied low,
+or a scan input wired to a D pin, and on a missing Liberty file.
 
 Known gaps
 ----------
@@ -217,6 +249,10 @@ Known gaps
   the partition bench checks at its own ports in run ``core_reset``.
 - The hop-count node field cannot be told apart from direct addressing at
   the top's ports. The partition bench checks the decrement.
+- In the partition bench, ``bad_row()`` draws the random bit index of its
+  flip twice under Verilator, so about 23% of its rows keep good parity and
+  the ``parity`` run tests fewer bad rows than it intends. The frozen bench
+  keeps it, and the clear sweep uses a row maker of its own.
 - Verilator stops at the first ``$error``, so a failing run reports only its
   first mismatch.
 - The power window uses random data. A pattern that inverts every data bit

@@ -84,3 +84,8 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 26,2026-12-27,vrf_partition,signoff,2.7,0.0,9.7,,0,2629.8,release 1.2 (2d6a804) on run 22's build: release 1.1's layout with the power goals; SIGNOFF OPEN (27 passed; goals open: cell_power_mw 20.466 of 18.4 and power_mw 89.178 of 87.2) with --record
 26,2026-12-27,vrf_top,signoff,95.4,0.0,12.1,,0,2431.9,release 1.2: SIGNOFF OPEN (27 passed; goals open: cell_power_mw 17.599 of 15.8 and power_mw 374.31 of 364.6; levels reads the partition's OPEN)
 26,2026-12-27,flat,final,8.2,0.0,6.3,,,,release 1.2 own checks: flat timing 0 misses; scan shift; scan enable proof; target checks with IR sum 2.047% VDD 2.433% VSS; four-state; power density maps with the font named all pass
+27,2026-12-27,vrf_partition,final,1.8,0.0,9.9,,,,rebuild of release 1.2's partition from the checkout on a new machine (flow's final report); 21034 cells as release 1.2
+27,2026-12-27,vrf_top,final,95.7,0.0,12.1,,,,rebuild of release 1.2's top (flow's final report); 19146 cells where runs 20 and 22 counted 19156
+28,2026-12-28,vrf_partition,signoff,2.3,0.0,9.6,,0,2632.2,ECO round 1: the ring node's patched cones on run 27's partition (65 cells added and 31 removed; 2871 registers proved equivalent); SIGNOFF OPEN (28 passed; power goals open) with --record
+28,2026-12-28,vrf_top,signoff,95.4,0.0,12.0,,0,2431.2,ECO round 1: the sensor path on run 27's top (89 cells moved; 132 nets rerouted) with the new partition views; SIGNOFF OPEN (28 passed; levels and power goals open) with --record
+28,2026-12-28,flat,final,9.2,0.0,5.6,,,,ECO round 1 own checks: flat timing 0 misses; scan shift (partition chain 1 295); scan enable proof; target checks with the sensor path, IR sum 2.047% VDD 2.431% VSS; four-state on the patched RTL; hand-off check 46 items 0 failed

@@ -10,22 +10,82 @@ patterns, for 1132.5 Gb/s. The block is four hardened mirrored partitions
 `vrf_top`) that holds the middle network stages, issue control and the
 register ring node.
 
-![floorplan of the top level, run 20: the four partitions, the spine with its side columns of input (green) and output (magenta) registers, the sensor keep-out, and the placement density](runs/floorplan_top.png)
+![floorplan of the top level, ECO round 1 (run 28): the four partitions, the spine with its side columns of input (green) and output (magenta) registers, the sensor keep-out with its path to the north edge, and the placement density](runs/floorplan_top.png)
 
-The design meets every target of the specification, with power and static
-IR drop at the sustained permute rate: `make signoff` from a clean checkout
-of commit `1e5cd68` (release 1.1, run 22) rebuilt both levels from the RTL
-and gave SIGNOFF PASS for `vrf_partition` and for `vrf_top`, with the
-locked limits compared, and every own check passed, flat timing across both
-levels and the IR sum included. Release 1.2 (commit `2d6a804`) keeps that
-layout and misses the power goals that the locked limits added for it, 10%
-under release 1.1's standard-cell power, so both levels now give SIGNOFF
-OPEN: every check passes but those goals (see Release 1.2). The testbench's
-known gaps and the goals stand in `signoff/pending` as rows (see Status).
+Release 1.3 is ECO round 1 on release 1.1's layout. It mends the register
+ring's parity clear handshake, which could show a parity error in a status
+read and then lose it without a clear, and leaves a path from the sensor
+keep-out to the die's north edge for the sensor's wires (see Release 1.3).
+Both levels meet every target of the specification but the power goals
+that the locked limits added in release 1.2, 10% under release 1.1's
+standard-cell power: the round's sign-off runs give SIGNOFF OPEN at both
+levels with 28 checks passed and only those goals open (at the top also the
+levels check, which reads the partition's OPEN verdict), and every own
+check passes (runs 27 and 28). The design is therefore not signed off. The
+testbench's known gaps and the goals stand in `signoff/pending` as rows
+(see Status).
 
 The RTL is frozen at commit `ba30ec0` (Partition, spine and top RTL). The
 partition and die outline are derived from it in the Egilsay-VRF
 specification, section RTL freeze.
+
+## Release 1.3
+
+Release 1.3 is ECO round 1, built and signed off from commit `e7f422f`. It
+is release 1.1's layout with two scripted ECOs on it, under the
+requirements' rule for ECOs: the frozen RTL, benches and scripts stay as
+they are and rebuild the released databases, the changes to the RTL and
+the benches are patches in `eco/` that make applies to copies, and each
+level has its own sign-off configuration (`signoff/eco/`) with the same
+limits and a `[frozen]` table. `make eco` builds the round on the frozen
+databases, and `make signoff` builds both and signs off the round.
+
+- The parity clear handshake. A clear-status frame raised `parity_clear`
+  even while the acknowledge of the previous clear was still high, so two
+  clears close together could let `parity_seen` take, and then lose, a
+  flag that the core was already clearing. The ring node now starts a
+  request only from an idle handshake (`eco/rtl/vrf_ring_node.patch`, and
+  the specification, section Pattern staging, commit and the ring).
+  `eco/cone.py` takes the changed registers' cones from the patched
+  netlist, and `eco/partition_patch.tcl` puts them on the routed partition
+  in place of the old ones, with the new register on scan chain 1: 65 cells
+  added and 31 removed, every other cell in its place. Equivalence with the
+  patched netlist and with the patched RTL is proved for all 2,871
+  registers.
+- The sensor path. `eco/top_patch.tcl` leaves a path of 4.752 um from the
+  keep-out's north edge to the die's, open on M3 and M5, with no cell and
+  no wire, via or supply shape of the block there (integration notes,
+  section Sensor keep-out). 89 cells moved by at most 3.5 um and 132 nets
+  were routed again around it.
+- The bench patches add a clear sweep to the `parity` runs of both
+  benches. On the frozen RTL the parity runs fail and every other run
+  passes (`make eco-bench-released`); on the patched RTL and on both
+  netlists of each level every run passes.
+
+| figure | release 1.2 (run 26) | release 1.3 (run 28) |
+|---|---|---|
+| partition setup / hold at sign-off | +2.7 / +9.7 ps | +2.3 / +9.6 ps |
+| top setup / hold at sign-off | +95.4 / +12.1 ps | +95.4 / +12.0 ps |
+| flat timing, worst of four contexts | setup +8.18 ps, hold +6.25 ps, 0 segment misses | setup +9.23 ps, hold +5.60 ps, 0 segment misses |
+| partition power at TT | 89.18 mW, standard cells 20.47 | 89.18 mW, standard cells 20.47 |
+| top power at TT | 374.31 mW, own cells 17.60 | 374.31 mW, own cells 17.59 |
+| IR drop, sum (limit 3%) | VDD 2.047%, VSS 2.433% | VDD 2.047%, VSS 2.431% |
+| cells, partition / top / all | 21,034 / 19,156 / 103,292 | 21,068 / 19,146 / 103,418 |
+| partition scan chains | 2,576 and 294 flip-flops | 2,576 and 295 flip-flops |
+| sensor path | none | 0 cells, 0 wires, vias or supply shapes on M3 and M5 |
+
+Run 27 rebuilt release 1.2's databases on this machine from the checkout,
+since it held no build. The partition came out with release 1.2's 21,034
+cells, but the top with 19,146 where runs 20 and 22 counted 19,156. The
+round's top starts from that rebuild and adds or removes no cell of it but
+taps, so its count is the rebuild's, and its sign-off figures differ from
+release 1.2's by less than 0.1 ps of slack and 0.7 um2 of cell area. The
+rebuild itself was not signed off on its own.
+
+The round leaves out the flow's own repair stage (`flow/eco.tcl`), which
+stopped on the patched partition with RSZ-0074, and runs the flow's
+extraction, fill and final stages after each patch. Both patches met setup
+and hold on their extraction without repair (runs/28_eco_round_1.rst).
 
 ## Release 1.2
 
@@ -177,36 +237,34 @@ and 19). Release 1.1 replaces these figures.
 
 ## Targets and measured results
 
-Partition figures are from run 17 (commit `ba5896e`), top figures from run
-19 (the top stages of commit `f53c5f4`, see its record), flat and
-target-check figures from the own checks on that build, unless the row says
-otherwise. Run 20 (commit `5df41b6`, release 1.0) gave the same figures.
-Power and IR drop are from run 21 (the bench and configuration of commit
-`074aa53` on the release 1.0 layout) and run 22 (commit `1e5cd68`, release
-1.1).
+Figures are from run 28 (ECO round 1, release 1.3) and the own checks on
+its build unless the row names another run. Runs 17, 19 and 20 (release
+1.0) and runs 21 and 22 (release 1.1) measured the same layout before the
+round.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup at SS (0.63 V, 100 C) | 904.22 ps, WNS >= 0 | partition +2.7 ps; top +95.4 ps (sign-off, partitions by their views); flat across both levels +8.2 ps in the worst of the four contexts | runs/17, runs/19, runs/20 |
-| hold at FF | >= 0 | partition +9.7 ps; top +12.1 ps (sign-off); flat +6.3 ps (east outer context) | runs/17, runs/19, runs/20 |
-| sustained permute throughput | >= 1130 Gb/s | 1132.5 Gb/s over the checked steady window (top bench `+test=workload`, sign-off figure `bench_permute_gbps`); the same bench passes on the final netlists (gatesim) | runs/17 |
-| issue register to bank write | at most 8 cycles | 8, printed by both benches on the final netlists (`LATENCY` lines of the gatesim runs `stations` and `lanes`) | runs/14, runs/17 |
+| core clock, setup at SS (0.63 V, 100 C) | 904.22 ps, WNS >= 0 | partition +2.3 ps; top +95.4 ps (sign-off, partitions by their views); flat across both levels +9.2 ps in the worst of the four contexts | runs/28 |
+| hold at FF | >= 0 | partition +9.6 ps; top +12.0 ps (sign-off); flat +5.6 ps | runs/28 |
+| sustained permute throughput | >= 1130 Gb/s | 1132.5 Gb/s over the checked steady window (top bench `+test=workload`, sign-off figure `bench_permute_gbps`); the same bench passes on the final netlists (gatesim) | runs/17, runs/28 |
+| issue register to bank write | at most 8 cycles | 8, printed by both benches on the final netlists (`LATENCY` lines of the gatesim runs `stations` and `lanes`) | runs/14, runs/17; the gatesim runs pass on run 28's netlists |
 | partition forward register to spine input register | at most 2 cycles | 1 on the full gate-level top of runs 10 and 11, at most 2 by the partition bench on run 17's netlist | runs/14, runs/17 |
-| partition starting utilization | 46% | 46.32% (floorplan check); 50.98% of the core after routing, macros included | runs/17 |
+| partition starting utilization | 46% | 46.32% (floorplan check); 51.00% of the core after routing, macros included | runs/17, runs/28 |
 | die | 528.576 x 145.920 um (frozen) | 77,130 um2, 3.62 times as wide as tall against about four in the requirements (the specification, section RTL freeze, explains the ratio) | sign-off goals |
 | channels between partitions | at most 10 um | 5.016 um | target checks |
-| sensor keep-out 24 x 30 um, no cells, no M1 to M6 routing | met | 0 cells and 0 wires or vias on M1 to M6 inside the box | target checks |
+| sensor keep-out 24 x 30 um, no cells, no M1 to M6 routing | met | 0 cells and 0 wires or vias on M1 to M6 inside the box | target checks, runs/28 |
+| a way out of the keep-out for the sensor's wires | a path to the north edge, open in the abstract | 4.752 um wide on M3 and M5 from the box to the die's north edge: 0 cells, 0 wires, vias or supply shapes there, open in the abstract and the GDS | target checks and hand-off check, runs/28 |
 | SLVT share of cells | at most 25% | 0% (LVT and RVT only) | target checks |
-| static IR drop per rail, at the sustained permute rate | 3% (1.0% partition, 2.0% top) | partition 0.956% VDD, 0.938% VSS; top 1.091% VDD, 1.495% VSS; sum 2.047% VDD, 2.433% VSS | runs/21, runs/22 |
-| power at the sustained permute rate, TT | reported | partition 89.18 mW, top 374.31 mW (see Release 1.1 for the parts) | runs/21, runs/22 |
-| standard-cell power at the sustained rate (goal of release 1.2, locked limits) | partition at most 18.4 mW, the top's own cells at most 15.8 mW; totals at most 87.2 and 364.6 mW | **missed**: 20.47 and 17.60 mW, totals 89.18 and 374.31 mW; the best partition built drew 19.45 mW (88.16 in all) and was not released with its top | runs/22, runs/25, runs/26 |
-| clock-pin slew | at most 60 ps | partition 35.8 ps; top 36.4 ps (at TT) | runs/17, runs/19 |
-| clock skew at port registers | sign-off's port skew limit (45.2 ps) | partition 33.4 ps; top 11.6 ps | runs/17, runs/19 |
-| clock balance across levels | `clk` within 25 ps; `ring_clk` ring links within +70 ps (the specification, section Ring clock balance across levels) | `clk` partition registers -15.3 to -2.6 ps from the spine's mean, pins 12.7 ps apart; ring links -29.9 to +17.2 ps | target checks |
-| coverage | 90% lines and branches | 100% and 100% at both levels | CI, runs/17 |
-| cells per partition (estimate 22,000) | reported | 13,659 at synthesis, 21,034 placed after routing | runs/17 |
-| cells in the top's own logic (estimate 14,000) | reported | 13,421 at synthesis, 19,156 placed after routing | runs/19 |
-| cells in all, with four partitions (estimate about 102,000) | reported | 103,292 placed after routing (4 x 21,034 + 19,156) | target checks |
+| static IR drop per rail, at the sustained permute rate | 3% (1.0% partition, 2.0% top) | partition 0.956% VDD, 0.938% VSS; top 1.091% VDD, 1.493% VSS; sum 2.047% VDD, 2.431% VSS | runs/28 |
+| power at the sustained permute rate, TT | reported | partition 89.18 mW, top 374.31 mW (see Release 1.1 for the parts) | runs/22, runs/28 |
+| standard-cell power at the sustained rate (goal of release 1.2, locked limits) | partition at most 18.4 mW, the top's own cells at most 15.8 mW; totals at most 87.2 and 364.6 mW | **missed**: 20.47 and 17.59 mW, totals 89.18 and 374.31 mW; the best partition built drew 19.45 mW (88.16 in all) and was not released with its top | runs/25, runs/28 |
+| clock-pin slew | at most 60 ps | partition 35.8 ps; top 36.8 ps (at TT) | runs/28 |
+| clock skew at port registers | sign-off's port skew limit (45.2 ps) | partition 33.6 ps; top 11.9 ps | runs/28 |
+| clock balance across levels | `clk` within 25 ps; `ring_clk` ring links within +70 ps (the specification, section Ring clock balance across levels) | `clk` partition registers -14.8 to -2.1 ps from the spine's mean, pins 12.7 ps apart; ring links -29.5 to +16.8 ps | target checks, runs/28 |
+| coverage | 90% lines and branches | 100% and 100% at both levels, on the frozen and on the patched RTL | CI, runs/28 |
+| cells per partition (estimate 22,000) | reported | 13,665 at synthesis of the patched RTL (13,659 frozen), 21,068 placed after routing | runs/28 |
+| cells in the top's own logic (estimate 14,000) | reported | 13,421 at synthesis, 19,146 placed after routing | runs/28 |
+| cells in all, with four partitions (estimate about 102,000) | reported | 103,418 placed after routing (4 x 21,068 + 19,146) | target checks, runs/28 |
 
 Figures from runs rest on typical-only SRAM views wherever a path crosses a
 macro, and such figures are estimates.
@@ -222,8 +280,9 @@ macro, and such figures are estimates.
 | `tests/` | pattern rows for the FFT bit reversal and the NR polar sub-block interleaver, the four-state check and the scan shift test |
 | `tools/` | the pattern generator, the report readers of the own checks, the power density map and the power breakdown |
 | `flow/` | Yosys and OpenROAD scripts by stage, settings by stage, SDC by level and mode, the flat timing script and the power estimate of any stage |
-| `mk/` | make fragments for CI and the own checks |
-| `signoff/` | sign-off configurations, the locked limits, the generated supply feed points and the pending list |
+| `eco/` | ECO round 1: the patches to copies of the frozen RTL and benches, the cone copy from the patched netlist, the two levels' patch scripts and the sensor path's place |
+| `mk/` | make fragments for CI, the own checks and the ECO round (`mk/eco.mk`) |
+| `signoff/` | sign-off configurations (the frozen levels', and the ECO round's in `signoff/eco/`), the locked limits, the generated supply feed points and the pending list |
 | `doc/` | specification, interface, bus plan, review table, integration notes and verification |
 | `runs/` | the runs table, run records, layout pictures and the sign-off figures |
 
@@ -234,18 +293,21 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs the sign-off tool's lock, design, bench, coverage and mutant checks
-on the partition and on the top, the four-state check, the flow through
+on the partition and on the top, for the frozen sources and for the ECO
+round's patched copies, the four-state check on both, the flow through
 global placement and scan stitching of the partition with its constraint,
 macro and supply checks, the floorplan and scan check
 (`flow/check_floorplan.tcl`) on both levels, and `signoff run --early` on
-each level. On a clean clone it takes about 12 minutes.
+each level. On a clean clone of commit `e7f422f` it took 26 minutes.
 
-`make all` builds both levels from the RTL to GDS and writes the hand-off
-views (about 2 hours at 8 threads), and `make signoff` runs the sign-off
-tool on both levels and then the own checks (`make signoff
-SIGNOFF_ARGS=--record` after a change that moves the recorded figures).
-Each stage writes a database under `build/` and is redone only when the
-content of its inputs changes.
+`make all` builds both levels from the RTL to GDS, the ECO round on them
+and both sets of hand-off views. `make signoff` builds the frozen levels
+and the round, runs the sign-off tool on the round's two levels, then the
+own checks on the round's databases and the power density maps (`make
+signoff SIGNOFF_ARGS=--record` after a change that moves the recorded
+figures); `make signoff-frozen` does the same for the frozen databases, as
+releases 1.0 to 1.2 were signed off. Each stage writes a database under
+`build/` and is redone only when the content of its inputs changes.
 
 | target | what it writes |
 |---|---|
@@ -254,7 +316,10 @@ content of its inputs changes.
 | `make pin-order` | the decoder's and the lane clusters' pin orders in `doc/pin_order/` |
 | `make pictures` | the floorplan pictures of both levels in `build/pictures/` |
 | `make power-density` | power density maps of both levels from the sign-off runs' per-instance power, with the peak bins and their distance to the sensor keep-out, in `build/pictures/` (also run by `make signoff`) |
-| `make own-checks` | the project's own checks below |
+| `make own-checks` | the project's own checks below, on the frozen databases |
+| `make eco` | ECO round 1 on the frozen databases: the patched sources in `build/eco/src/`, the partition's patched netlist and cones, both levels' patched layouts to GDS with the partition's new views, in `build/eco/` |
+| `make eco-own-checks`, `make eco-handoff`, `make eco-pictures` | the own checks, the hand-off views with their check and the floorplan pictures of the round's databases |
+| `make eco-bench-released` | the round's benches on the frozen RTL, which passes only if the `parity` runs fail and every other run passes |
 
 Both levels' final chains run an ECO round between detailed routing and
 fill: `flow/extract.tcl` extracts the routed database and fails on any net
@@ -278,16 +343,19 @@ power-density` stops with the font's path and package where it is missing.
 ### Own checks
 
 The sign-off tool does not measure these, so `make own-checks` (part of
-`make signoff`) runs the project's own, each of which was seen to fail on a
-bad input:
+`make signoff-frozen`, and as `make eco-own-checks` of `make signoff`) runs
+the project's own, each of which was seen to fail on a bad input:
 
-| target | what it checks | result on the release build |
+| target | what it checks | result on the release 1.3 build (run 28) |
 |---|---|---|
-| `scan-shift-partition`, `scan-shift-top` | every scan chain of the final netlists shifts a pattern through in exactly its length (`tests/scan/`) | passes: both partition chains and all ten top chains (47 s and 80 s) |
-| `scan-enable-proof` | with `scan_en` at 0 every scan flip-flop's SE is 0, and each scan input reaches only SI pins, which the func setup exception on the scan inputs rests on (`tools/scan_enable_proof.py`) | passes: 13,786 scan flip-flops and 57 clock gates |
-| `flat-timing` | both levels' netlists with their extracted parasitics in OpenSTA, in all four partition contexts, against the bus plan's segment budgets (`flow/flat_timing.tcl`) | passes: setup +8.2 ps and hold +6.3 ps in the worst of the four contexts, every segment budget met (`doc/bus_plan_measured.rst`) |
-| `target-checks` | SLVT share, utilization, channels, keep-out, the sum of both levels' IR drop, the partitions' current at the top, and clock arrival at the partition pins and across levels, with the ring links' limit from the specification (`flow/check_targets.tcl`) | passes: SLVT 0%, utilization 46.32%, channels 5.016 um, keep-out empty, IR sum 2.047% VDD and 2.433% VSS, partition power, clock balance |
-| `xcheck` | no control output of the top is unknown after reset in a four-state Icarus simulation (`tests/xcheck/`) | passes (58 samples) |
+| `scan-shift-partition`, `scan-shift-top` | every scan chain of the final netlists shifts a pattern through in exactly its length (`tests/scan/`) | passes: both partition chains (2,576 and 295 flip-flops) and all ten top chains (42 s and 83 s) |
+| `scan-enable-proof` | with `scan_en` at 0 every scan flip-flop's SE is 0, and each scan input reaches only SI pins, which the func setup exception on the scan inputs rests on (`tools/scan_enable_proof.py`) | passes: 13,790 scan flip-flops and 57 clock gates |
+| `flat-timing` | both levels' netlists with their extracted parasitics in OpenSTA, in all four partition contexts, against the bus plan's segment budgets (`flow/flat_timing.tcl`) | passes: setup +9.2 ps and hold +5.6 ps in the worst of the four contexts, every segment budget met |
+| `target-checks` | SLVT share, utilization, channels, the keep-out and, where the layout has one, the sensor path, the sum of both levels' IR drop, the partitions' current at the top, and clock arrival at the partition pins and across levels, with the ring links' limit from the specification (`flow/check_targets.tcl`) | passes: SLVT 0%, utilization 46.32%, channels 5.016 um, keep-out and sensor path empty, IR sum 2.047% VDD and 2.431% VSS, partition power, clock balance |
+| `xcheck` | no control output of the top is unknown after reset in a four-state Icarus simulation (`tests/xcheck/`) | passes on the patched RTL (58 samples) |
+
+The sensor path's part of the target checks failed on release 1.2's top,
+which has no path (5,078 instances and 664 wire shapes on M3 and M5 there).
 
 ## Status
 
@@ -303,15 +371,16 @@ partitions, the ring links' clock limit derived and met, the scan enable
 proof for the scan inputs' func exception, the hand-off views with their
 check, the pin orders and the integration notes, and power and static IR
 drop at the sustained permute rate with both levels' power density maps
-(release 1.1).
+(release 1.1), and ECO round 1 with the parity clear handshake mended and
+the sensor path (release 1.3).
 
 Open, each a row in `signoff/pending`, since the sign-off tool accepts one
 list of open items:
 
 - The power goals of release 1.2 (keys `vrf_partition:goals:cell_power_mw`,
   `vrf_partition:goals:power_mw`, `vrf_top:goals:cell_power_mw`,
-  `vrf_top:goals:power_mw`): the released layout draws 20.47 mW in the
-  partition's standard cells against 18.4 and 17.60 mW in the top's own
+  `vrf_top:goals:power_mw`): release 1.3 draws 20.47 mW in the
+  partition's standard cells against 18.4 and 17.59 mW in the top's own
   cells against 15.8 (89.18 and 374.31 mW in all, against 87.2 and 364.6).
   The best partition built, 19.45 mW (run 25), was not released with its
   top, which missed the bus plan's segment budgets (see Release 1.2).
@@ -327,17 +396,20 @@ The testbench's gaps (keys `tb:`):
   third, at its own ports.
 - The hop-count node field cannot be told apart from direct addressing at
   the top's ports; the partition bench checks the decrement.
+- The partition bench's `bad_row()` draws its flip's bit index twice under
+  Verilator, so about 23% of the `parity` run's rows keep good parity; the
+  ECO round's clear sweep uses a row maker of its own.
 - Verilator stops at the first `$error`, so a failing run reports only its
   first mismatch.
 
 Known weaknesses, which no check misses: the partition's setup margin at
-sign-off is only 2.7 ps, the worst signal slew at the top is 181.3 ps of
-200 (on the `cmd_flush` broadcast at `u_partition0`), and the SRAM views
+sign-off is only 2.3 ps, the worst signal slew at the top is 176.2 ps of
+200 (at SS, on a scan hop into the spine's input registers), and the SRAM views
 are typical-only, so figures on paths through a macro are estimates. The
 power window uses random data, so a pattern that inverts every data bit on
 every cycle would draw more than the signed-off figure. The IR drop margin
 is 0.044 points in the partition (VDD 0.956% of 1.0%) and 0.57 points in
-the sum (VSS 2.433% of 3%). Of the block's 374.3 mW, 220 mW is the kit's
+the sum (VSS 2.431% of 3%). Of the block's 374.3 mW, 220 mW is the kit's
 placeholder macro Liberty, which the sign-off tool adds to the stated
 macro draw. The flow's ECO round reads hold on estimated parasitics for
 the nets it changed and can show a miss before its routing that the
@@ -345,4 +417,11 @@ extraction afterwards does not (-5.4 ps in release 1.1's top, -6.5 ps in
 run 25's, +12.1 and +11.8 ps after extraction). The power recovery stage
 of run 25 treats as interface only cells on a net that reaches a port or a
 partition pin, which missed the spine's port registers behind their output
-inverters and the buffers inside strips (runs/25).
+inverters and the buffers inside strips (runs/25). The ECO round's cone
+copy follows a port through its own chain of buffers only while each net
+has one load, and gives the new logic a buffer of its own after that; the
+flow's repair stage does not run on the round's databases, so a later
+round that needs repair must first give the global router complete routes
+(runs/28). The ring node's pending clear relies on the ring reset's
+minimum length to let an acknowledge of a request that the reset cut short
+fall before the next clear (runs/28).
