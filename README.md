@@ -12,10 +12,10 @@ register ring node.
 
 ![floorplan of the top level, ECO round 1 (run 28): the four partitions, the spine with its side columns of input (green) and output (magenta) registers, the sensor keep-out with its path to the north edge, and the placement density](runs/floorplan_top.png)
 
-Release 1.3 is ECO round 1 on release 1.1's layout. It mends the register
-ring's parity clear handshake, which could show a parity error in a status
-read and then lose it without a clear, and leaves a path from the sensor
-keep-out to the die's north edge for the sensor's wires (see Release 1.3).
+Release 1.3 is ECO round 1 on release 1.1's layout. Its register ring
+keeps a parity flag that a status read has shown until a later clear or
+reset, and it leaves a path from the sensor keep-out to the die's north
+edge for the sensor's wires (see Release 1.3).
 Both levels meet every target of the specification but the power goals
 that the locked limits added in release 1.2, 10% under release 1.1's
 standard-cell power: the round's sign-off runs give SIGNOFF OPEN at both
@@ -40,12 +40,10 @@ level has its own sign-off configuration (`signoff/eco/`) with the same
 limits and a `[frozen]` table. `make eco` builds the round on the frozen
 databases, and `make signoff` builds both and signs off the round.
 
-- The parity clear handshake. A clear-status frame raised `parity_clear`
-  even while the acknowledge of the previous clear was still high, so two
-  clears close together could let `parity_seen` take, and then lose, a
-  flag that the core was already clearing. The ring node now starts a
-  request only from an idle handshake (`eco/rtl/vrf_ring_node.patch`, and
-  the specification, section Pattern staging, commit and the ring).
+- The parity clear handshake. The ring node starts a clear request only
+  from an idle handshake, so a parity flag that a status read has shown
+  stays set until a later clear or reset (`eco/rtl/vrf_ring_node.patch`,
+  and the specification, section Pattern staging, commit and the ring).
   `eco/cone.py` takes the changed registers' cones from the patched
   netlist, and `eco/partition_patch.tcl` puts them on the routed partition
   in place of the old ones, with the new register on scan chain 1: 65 cells
@@ -74,18 +72,16 @@ databases, and `make signoff` builds both and signs off the round.
 | partition scan chains | 2,576 and 294 flip-flops | 2,576 and 295 flip-flops |
 | sensor path | none | 0 cells, 0 wires, vias or supply shapes on M3 and M5 |
 
-Run 27 rebuilt release 1.2's databases on this machine from the checkout,
-since it held no build. The partition came out with release 1.2's 21,034
-cells, but the top with 19,146 where runs 20 and 22 counted 19,156. The
-round's top starts from that rebuild and adds or removes no cell of it but
-taps, so its count is the rebuild's, and its sign-off figures differ from
-release 1.2's by less than 0.1 ps of slack and 0.7 um2 of cell area. The
-rebuild itself was not signed off on its own.
+The round starts from run 27's rebuild of release 1.2's databases. Its
+partition has release 1.2's 21,034 cells and its top 19,146, where runs 20
+and 22 counted 19,156; the round keeps every cell of that top but taps,
+and its sign-off figures differ from release 1.2's by less than 0.1 ps of
+slack and 0.7 um2 of cell area (runs/28_eco_round_1.rst).
 
-The round leaves out the flow's own repair stage (`flow/eco.tcl`), which
-stopped on the patched partition with RSZ-0074, and runs the flow's
-extraction, fill and final stages after each patch. Both patches met setup
-and hold on their extraction without repair (runs/28_eco_round_1.rst).
+After each patch the round runs the flow's extraction, fill and final
+stages, and not its repair stage (`flow/eco.tcl`), which stops with
+RSZ-0074 on a database read back from the final stage; both patches meet
+setup and hold on their extraction without it.
 
 ## Release 1.2
 
